@@ -1,0 +1,161 @@
+# ------------------------------------------------------------------
+# Makefile   Deyang-TFE from RTL to GDS and hand-off views
+# ------------------------------------------------------------------
+
+include tools/tools.mk
+
+# ---------------- Design
+DESIGN        ?= tfe
+TOP           ?= tfe_top
+LISTEN_MIXERS ?= 1
+THREADS       ?= 4
+BUILD         ?= build/$(DESIGN)
+RTL_FILES     ?= $(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
+ECO           ?=
+
+# ---------------- Views of the kit
+# Macro views are taken from the flow's platform where it has them, else
+# from the kit's SRAM library, in the order that sign-off searches.
+PLATFORM_DIR  = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR      = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+MACROS        = RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+macro_view    = $(firstword $(wildcard $(PLATFORM_DIR)/$(2)/$(1)$(3) $(SRAM_DIR)/$(2)/$(1)$(3)))
+macro_views   = $(foreach macro,$(MACROS),$(call macro_view,$(macro),$(1),$(2)))
+
+export FLOW_BUILD      = $(BUILD)
+export FLOW_THREADS    = $(THREADS)
+export FLOW_TOP        = $(TOP)
+export FLOW_RTL        = $(RTL_FILES)
+export FLOW_SDC        = constraints/tfe_flow.sdc
+export FLOW_NETLIST    = $(BUILD)/synth.v
+export FLOW_ECO        = $(ECO)
+export FLOW_PLATFORM   = $(PLATFORM_DIR)
+export FLOW_TECH_LEF   = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+export FLOW_CELL_LEF   = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+export FLOW_MACRO_LEFS = $(call macro_views,lef,.lef)
+export FLOW_SLOW_LIBS  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(call macro_views,lib,_slow_1p08V_125C.lib)
+export FLOW_TYP_LIBS   = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(call macro_views,lib,_typ_1p20V_25C.lib)
+export FLOW_FAST_LIBS  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(call macro_views,lib,_fast_1p32V_m55C.lib)
+export FLOW_GDS        = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(call macro_views,gds,.gds)
+export FLOW_RCX_RULES  = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+export LISTEN_MIXERS
+export PYTHON_EXE
+
+# ---------------- Stage inputs
+CONSTRAINTS  = $(wildcard constraints/*.sdc)
+FLOW_COMMON  = flow/settings.tcl flow/setup.tcl flow/rc.tcl $(CONSTRAINTS)
+STAMPS       = $(BUILD)/stamps
+
+# ------------------------------------------------------------------
+# Restart by content
+# ------------------------------------------------------------------
+
+# A stage's stamp holds the checksums of its inputs and is rewritten only
+# when they change, so a stage runs again after a change of content and
+# not after a new date alone. The stage's outputs depend on the stamp.
+# $(call content_stamp,STAGE,FILES,SETTINGS)
+define content_stamp
+$(STAMPS)/$(1).sum: $(2) FORCE
+	@mkdir -p $(STAMPS) $(BUILD)/logs
+	@{ md5sum $(2); echo '$(3)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+$(eval $(call content_stamp,synth,$(RTL_FILES) $(SYNTH_SCRIPT) $(CONSTRAINTS),LISTEN_MIXERS=$(LISTEN_MIXERS) THREADS=$(THREADS) $(FLOW_SLOW_LIBS)))
+$(eval $(call content_stamp,floorplan,$(BUILD)/synth.v flow/floorplan.tcl flow/scan.tcl flow/pins.tcl flow/pdn.tcl constraints/tfe_pins.txt $(FLOW_COMMON),THREADS=$(THREADS)))
+$(eval $(call content_stamp,place,$(BUILD)/floorplan.odb flow/place.tcl flow/scan.tcl $(FLOW_COMMON),THREADS=$(THREADS)))
+$(eval $(call content_stamp,cts,$(BUILD)/place.odb flow/clock.tcl $(FLOW_COMMON),THREADS=$(THREADS)))
+$(eval $(call content_stamp,groute,$(BUILD)/cts.odb flow/groute.tcl $(FLOW_COMMON),THREADS=$(THREADS)))
+$(eval $(call content_stamp,route,$(BUILD)/groute.odb flow/droute.tcl $(FLOW_COMMON),THREADS=$(THREADS)))
+$(eval $(call content_stamp,final,$(BUILD)/route.odb flow/fill.tcl $(FLOW_COMMON),THREADS=$(THREADS)))
+$(eval $(call content_stamp,gds,$(BUILD)/final.def flow/gds_merge.py,$(FLOW_GDS)))
+$(eval $(call content_stamp,views,$(BUILD)/final.odb flow/views.tcl constraints/tfe_pins.txt $(FLOW_COMMON),THREADS=$(THREADS)))
+
+# ------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------
+
+.PHONY: synth floorplan place cts groute route finish views images early check-floorplan signoff eco pins-file clean FORCE
+
+synth:     $(BUILD)/synth.v
+floorplan: $(BUILD)/floorplan.odb
+place:     $(BUILD)/place.odb
+cts:       $(BUILD)/cts.odb
+groute:    $(BUILD)/groute.odb
+route:     $(BUILD)/route.odb
+finish:    $(BUILD)/final.gds
+views:     $(BUILD)/views/tfe_top.gds
+
+$(BUILD)/synth.v: $(STAMPS)/synth.sum
+	$(call synthesize,$@,$(BUILD)/logs/synth.log)
+
+$(BUILD)/floorplan.odb: $(STAMPS)/floorplan.sum
+	$(call pnr_stage,floorplan)
+
+$(BUILD)/place.odb: $(STAMPS)/place.sum
+	$(call pnr_stage,place)
+
+$(BUILD)/cts.odb: $(STAMPS)/cts.sum
+	$(call pnr_stage,clock)
+
+$(BUILD)/groute.odb: $(STAMPS)/groute.sum
+	$(call pnr_stage,groute)
+
+$(BUILD)/route.odb: $(STAMPS)/route.sum
+	$(call pnr_stage,droute)
+
+$(BUILD)/final.odb: $(STAMPS)/final.sum
+	$(call pnr_stage,fill)
+
+$(BUILD)/final.gds: $(STAMPS)/gds.sum
+	$(PYTHON_EXE) flow/gds_merge.py > $(BUILD)/logs/gds.log 2>&1 || { cat $(BUILD)/logs/gds.log; exit 1; }
+
+# Each stage writes its DEF beside its database.
+$(BUILD)/%.def: $(BUILD)/%.odb ;
+.PRECIOUS: $(BUILD)/%.def
+
+# ---------------- Hand-off views
+# Netlist, LEF and SPEF come first, then the constraints of each mode and
+# the Liberty view of each corner, every one in a session of its own.
+$(BUILD)/views/tfe_top.gds: $(STAMPS)/views.sum $(BUILD)/final.gds
+	FLOW_VIEW=abstract $(call pnr_stage,views,views_abstract)
+	for mode in func shift bist; do \
+	    FLOW_VIEW=mode:$$mode $(call pnr_stage,views,views_$$mode) || exit 1; \
+	done
+	for corner in slow typ fast; do \
+	    FLOW_VIEW=corner:$$corner $(call pnr_stage,views,views_$$corner) || exit 1; \
+	done
+	cp constraints/tfe_pins.txt $(BUILD)/views/
+	cp $(BUILD)/final.gds $@
+
+# ---------------- Pictures
+images: $(BUILD)/floorplan.png $(BUILD)/place.png $(BUILD)/final.png
+
+$(BUILD)/%.png: $(BUILD)/%.def
+	FLOW_PICTURE_DEF=$< FLOW_PICTURE=$@ FLOW_PICTURE_SCALE=2 \
+	    $(call open_session,flow/picture.tcl,$(BUILD)/logs/picture_$*.log)
+
+# ---------------- Checks
+early: $(BUILD)/place.def
+	signoff run signoff/tfe.toml --early $< --out build/signoff-early
+
+check-floorplan: $(BUILD)/place.def
+	FLOW_CHECK_DEF=$< $(call open_session,flow/check_floorplan.tcl,$(BUILD)/logs/check_floorplan.log)
+	@grep "^Check" $(BUILD)/logs/check_floorplan.log
+
+signoff: $(BUILD)/final.gds
+	signoff run signoff/tfe.toml -j $(THREADS)
+
+# ---------------- Changes and files
+# make eco ECO=eco/NAME.tcl runs that edit script on the final database.
+eco: $(BUILD)/final.odb
+	@test -n "$(ECO)" || { echo "eco: name the edit script with ECO=eco/NAME.tcl"; exit 1; }
+	$(call pnr_stage,eco)
+
+pins-file:
+	tclsh flow/pin_order.tcl constraints/tfe_pins.txt
+
+clean:
+	rm -rf $(BUILD) build/signoff-early
+
+FORCE:

@@ -1,0 +1,180 @@
+# ------------------------------------------------------------------
+# floorplan.tcl   Core, macro columns, pins, scan swap and grid
+# ------------------------------------------------------------------
+
+source flow/setup.tcl
+load_netlist $::env(FLOW_NETLIST)
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set unit  [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# ------------------------------------------------------------------
+# Core size
+# ------------------------------------------------------------------
+
+# Each flop counts at the area of its scan twin, which it takes on after
+# the floorplan.
+set twin_of    [dict create {*}$scan_twins]
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $unit / $unit}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        continue
+    }
+    if {[dict exists $twin_of [$master getName]]} {
+        set twin [$db findMaster [dict get $twin_of [$master getName]]]
+        set area [expr {double([$twin getWidth]) * [$twin getHeight] / $unit / $unit}]
+    }
+    set cell_area [expr {$cell_area + $area}]
+}
+
+set template [$db findMaster $template_master]
+set spectrum [$db findMaster $spectrum_master]
+set column_width    [expr {double([$template getHeight]) / $unit}]
+set template_length [expr {double([$template getWidth]) / $unit}]
+set spectrum_length [expr {double([$spectrum getWidth]) / $unit}]
+
+set core_area   [expr {($cell_area + $macro_area) / $utilization}]
+set core_height [expr {sqrt($core_area / $aspect_ratio)}]
+
+# The template stack and the spectrum column must fit above the south
+# strip. A smaller design keeps that height and runs below the target.
+set least_height [expr {$strip_height + 4 * $macro_halo + 2 * $template_length + $bank_gap + $spectrum_length}]
+if {$core_height < $least_height} {
+    puts "Floorplan: core raised from [format %.0f $core_height] um to [format %.0f $least_height] um to hold the macro columns"
+    set core_height $least_height
+}
+set core_width [expr {$aspect_ratio * $core_height}]
+
+set site_width [expr {double([[$db findMaster sg13g2_inv_1] getWidth]) / $unit}]
+set row_height [expr {double([[$db findMaster sg13g2_inv_1] getHeight]) / $unit}]
+set core_width  [expr {ceil($core_width / $site_width) * $site_width}]
+set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+
+# The margins are whole sites and whole rows.
+set margin_x    [expr {round($core_margin / $site_width) * $site_width}]
+set margin_y    [expr {round($core_margin / $row_height) * $row_height}]
+set die_width   [expr {$core_width + 2 * $margin_x}]
+set die_height  [expr {$core_height + 2 * $margin_y}]
+
+initialize_floorplan -site $site \
+    -die_area  [list 0 0 $die_width $die_height] \
+    -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+
+foreach {layer x_offset x_pitch y_offset y_pitch} $tracks {
+    make_tracks $layer -x_offset $x_offset -x_pitch $x_pitch -y_offset $y_offset -y_pitch $y_pitch
+}
+
+lassign [box_um [$block getCoreArea]] core_x0 core_y0 core_x1 core_y1
+set placed_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
+set size_line [format "Floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um at (%.2f, %.2f), utilization %.1f%%" \
+    $cell_area $macro_area [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] $core_x0 $core_y0 \
+    [expr {100 * ($cell_area + $macro_area) / $placed_area}]]
+puts $size_line
+
+# ------------------------------------------------------------------
+# Macro columns
+# ------------------------------------------------------------------
+
+# Template columns stand at both sides of each lane pair, the even lane
+# west with pins facing east and the odd lane east with pins facing west.
+# Bank 0 sits on the south strip and bank 1 above it. The spectrum
+# column of the pair stands in the middle of its north part, pins west.
+# The macros are rotated so that their supply bars run east to west and
+# Metal5 can carry signals over them.
+set pair_width [expr {($core_x1 - $core_x0 - $spine_width) / 4.0}]
+set placements {}
+foreach inst [$block getInsts] {
+    set name   [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {$master eq $template_master && [string match $template_pattern $name]} {
+        set lane [name_index lane $name]
+        set bank [name_index u_bank $name]
+        if {$lane < 0 || $lane > 7 || $bank < 0 || $bank > 1} {
+            error "Floorplan: no lane and bank in template macro $name"
+        }
+        set left [expr {$core_x0 + $spine_width + ($lane / 2) * $pair_width}]
+        if {$lane % 2 == 0} {
+            set x [expr {$left + $macro_halo}]
+            set facing east
+        } else {
+            set x [expr {$left + $pair_width - $macro_halo - $column_width}]
+            set facing west
+        }
+        set y [expr {$core_y0 + $strip_height + $macro_halo + $bank * ($template_length + $bank_gap)}]
+    } elseif {$master eq $spectrum_master && [string match $spectrum_pattern $name]} {
+        set pair [name_index pair $name]
+        if {$pair < 0 || $pair > 3} {
+            error "Floorplan: no lane pair in spectrum macro $name"
+        }
+        set x [expr {$core_x0 + $spine_width + ($pair + 0.5) * $pair_width - $column_width / 2}]
+        set y [expr {$core_y1 - $macro_halo - $spectrum_length}]
+        set facing west
+    } elseif {[[$inst getMaster] isBlock]} {
+        error "Floorplan: macro $name matches no column of the plan"
+    } else {
+        continue
+    }
+    set x [expr {$core_x0 + round(($x - $core_x0) / $site_width) * $site_width}]
+    set y [expr {$core_y0 + round(($y - $core_y0) / $row_height) * $row_height}]
+    lappend placements $inst $x $y $facing
+}
+
+foreach {inst x y facing} $placements {
+    $inst setOrient R90
+    set orient [expr {[pin_side $inst] eq $facing ? "R90" : "R270"}]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+    puts [format "Macro %-50s %-5s pins %-4s at %8.2f %8.2f" [$inst getName] [$inst getOrient] [pin_side $inst] $x $y]
+}
+if {[llength $placements] != 4 * 20} {
+    error "Floorplan: [expr {[llength $placements] / 4}] macros placed, the plan has 20"
+}
+
+# Keep-outs
+# Rows end a halo short of every macro, and a wider hard blockage in
+# front of the pins leaves room for their wires.
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+foreach {inst x y facing} $placements {
+    lassign [box_um [$inst getBBox]] mx0 my0 mx1 my1
+    if {$facing eq "east"} {
+        set keepout [list $mx1 $my0 [expr {$mx1 + $pin_side_halo}] $my1]
+    } else {
+        set keepout [list [expr {$mx0 - $pin_side_halo}] $my0 $mx0 $my1]
+    }
+    odb::dbBlockage_create $block {*}[lmap value $keepout { expr {round($value * $unit)} }]
+}
+
+# ------------------------------------------------------------------
+# Region densities
+# ------------------------------------------------------------------
+
+set planned [planned_areas]
+set table [region_table $planned]
+print_region_table $table planned
+sta::redirect_file_begin $build/reports/floorplan_plan.txt
+puts $size_line
+print_region_table $table planned
+sta::redirect_file_end
+foreach {region cells room density} $table {
+    if {$density > $region_limit} {
+        puts "Warning: region $region is planned at [format %.1f [expr {100 * $density}]]%, above [expr {100 * $region_limit}]%"
+    }
+}
+
+# ------------------------------------------------------------------
+# Scan swap, pins and grid
+# ------------------------------------------------------------------
+
+source flow/scan.tcl
+scan_swap
+
+source flow/pins.tcl
+
+source flow/pdn.tcl
+
+report_stage floorplan
+save_stage floorplan

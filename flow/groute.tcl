@@ -1,0 +1,35 @@
+# ------------------------------------------------------------------
+# groute.tcl   Global route, repair on its wires, antennas
+# ------------------------------------------------------------------
+
+source flow/setup.tcl
+set ::clock_tree_built 1
+load_stage cts
+set_dont_use $layout_dont_use
+
+# ---------------- Layers
+# Signals stay on Metal1 to Metal5. Metal2 gives up most of its room
+# to the cell pins, which keeps detailed routing short.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $layer_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+global_route -congestion_report_file $build/reports/congestion.rpt -verbose
+
+# ---------------- Repair on the routed estimate
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
+
+# ---------------- Antennas
+repair_antennas -ratio_margin 30
+check_placement
+
+estimate_parasitics -global_routing
+report_stage groute
+save_stage groute

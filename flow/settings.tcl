@@ -1,0 +1,128 @@
+# ------------------------------------------------------------------
+# settings.tcl   Layout settings of tfe by stage
+# ------------------------------------------------------------------
+
+# ---------------- Design and views
+# The Makefile passes the build folder, the thread count and the views.
+set design        tfe
+set top           tfe_top
+set build         $::env(FLOW_BUILD)
+set thread_count  [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 4}]
+set flow_sdc      constraints/tfe_flow.sdc
+set tech_lef      $::env(FLOW_TECH_LEF)
+set cell_lef      $::env(FLOW_CELL_LEF)
+set macro_lefs    $::env(FLOW_MACRO_LEFS)
+set slow_libs     $::env(FLOW_SLOW_LIBS)
+set fast_libs     $::env(FLOW_FAST_LIBS)
+set typ_libs      $::env(FLOW_TYP_LIBS)
+set rcx_rules     $::env(FLOW_RCX_RULES)
+set site          CoreSite
+
+# ---------------- Floorplan
+set utilization       0.63
+set aspect_ratio      1.45
+set core_margin       10.08
+set spine_width       180.0
+set strip_height      100.0
+set macro_halo        6.0
+set pin_side_halo     20.0
+set bank_gap          8.0
+set region_limit      0.65
+set template_master   RM_IHPSG13_1P_256x32_c2_bm_bist
+set spectrum_master   RM_IHPSG13_1P_256x64_c2_bm_bist
+set template_pattern  {*u_learner*u_bank*u_macro}
+set spectrum_pattern  {*u_spectrum*u_bank*u_macro}
+
+# Regions of the plan, matched in order against instance names. The
+# lane or pair index is taken from the name. Beside each template column
+# stand the lane's gather stages, position counter, learner with its
+# read capture, and the demodulator's first stage.
+set region_rules {
+    south_strip  {*u_ingress* *u_egress*}
+    pair_south   {*lane*_s2* *lane*_s3* *lane*u_position* *lane*u_learner* *lane*u_demod*_s4*}
+    pair_north   {*lane* *u_spectrum* *pair*}
+}
+
+# ---------------- Pins
+set pin_file          constraints/tfe_pins.txt
+set pin_layer(south)  Metal2
+set pin_layer(west)   Metal3
+set pin_length        0.8
+
+# ---------------- Tracks
+# Metal1 to Metal5 follow the cells' grid of 0.48 um by 0.42 um.
+set tracks {
+    Metal1     0.0   0.48  0.0   0.42
+    Metal2     0.0   0.48  0.0   0.42
+    Metal3     0.0   0.48  0.0   0.42
+    Metal4     0.0   0.48  0.0   0.42
+    Metal5     0.0   0.48  0.0   0.42
+    TopMetal1  1.46  2.28  1.46  2.28
+    TopMetal2  2.0   4.0   2.0   4.0
+}
+
+# ---------------- Power grid
+set rail_width         0.44
+set strap_width        8.0
+set strap_pitch        50.0
+set cross_width        20.0
+set cross_pitch        140.0
+set bus_width          20.0
+set bus_spacing        4.0
+set macro_strap_width  4.0
+set macro_strap_pitch  24.0
+set rail_via_columns   2
+set tap_fractions      {0.1 0.3 0.5 0.7 0.9}
+
+# ---------------- Scan
+set scan_chains        16
+set scan_column_width  30.0
+set scan_twins {
+    sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2   sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
+}
+set scan_cells         {sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_sdfbbp_1}
+set scan_enable        scan_en
+set scan_in_port       scan_in
+set scan_out_port      scan_out
+set sync_first_stage   {(sync|reset|rst).*stage_q\\?\[0\\?\]}
+
+# ---------------- Placement
+set place_density      0.65
+set place_pad          1
+set buffer_gain        4.0
+set layout_dont_use {
+    sg13g2_IOPad* sg13g2_sighold
+    sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2
+    sg13g2_dlh* sg13g2_dll* sg13g2_ebufn* sg13g2_einvn*
+}
+
+# ---------------- Clock tree
+set cts_buffers        {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer    sg13g2_buf_16
+set cts_cluster_size   8
+set cts_cluster_span   60
+set cfg_delay_cells    {sg13g2_dlygate4sd3_1 sg13g2_buf_2}
+set cfg_delay_limit    16
+
+# ---------------- Repair
+set setup_margin       0.0
+set hold_margin        0.1
+set slew_margin        20
+set cap_margin         20
+
+# ---------------- Routing
+set signal_layers      Metal2-Metal5
+set clock_layers       Metal2-Metal5
+set top_signal_layer   Metal5
+set layer_adjustment {
+    Metal2  0.65
+    Metal3  0.5
+    Metal4  0.15
+    Metal5  0.15
+}
+
+# ---------------- Finish
+set fill_cells         {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
