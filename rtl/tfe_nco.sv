@@ -2,7 +2,9 @@
 // tfe_nco.sv   Phase accumulator with sine and cosine outputs
 // ----------------------------------------------------------------
 
-module tfe_nco (
+module tfe_nco #(
+  parameter bit EXCITATION = 1'b0
+) (
   input  logic              clk,
   input  logic              rst_n,
 
@@ -59,14 +61,26 @@ module tfe_nco (
     if (!rst_n) begin
       sine_s4   <= '0;
       cosine_s4 <= '0;
-      exc_phase <= 8'd0;
-      exc_hop   <= 1'b0;
     end else begin
       sine_s4   <= sine;
       cosine_s4 <= cosine;
-      exc_phase <= phase_s3[23:16];
-      exc_hop   <= hop_s3;
     end
+  end
+
+  // Excitation outputs, sense oscillator only
+  if (EXCITATION) begin : g_excitation
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        exc_phase <= 8'd0;
+        exc_hop   <= 1'b0;
+      end else begin
+        exc_phase <= phase_s3[23:16];
+        exc_hop   <= hop_s3;
+      end
+    end
+  end else begin : g_no_excitation
+    assign exc_phase = 8'd0;
+    assign exc_hop   = 1'b0;
   end
 
 endmodule

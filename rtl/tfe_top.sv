@@ -239,7 +239,9 @@ module tfe_top #(
   // Oscillators
   // ================================================================
 
-  tfe_nco u_nco_sense (
+  tfe_nco #(
+    .EXCITATION (1'b1)
+  ) u_nco_sense (
     .clk             (clk_core),
     .rst_n           (core_rst_n),
     .start_s3        (trk_first_s3),
