@@ -189,7 +189,8 @@ quantity       value
 =============  ===================================================================================================
 T_eff          T_r if the read bank is primed, else 0
 residual r     x - ((T_eff + 8) >>> 4), 13 bits, from -4095 to 4095
-T_new          T_eff + ((16x - T_eff) >>> k) if the sample is valid, else T_eff
+T_new          T_eff + ((16x - T_eff) >>> k) if the sample is valid and the read bank primed,
+               16x if the sample is valid and the read bank not primed, else T_eff
 =============  ===================================================================================================
 
 k is LEARN_SHIFT + 1, from 1 to 8. T_new is written to (c, s) of the write bank. The words of a channel pair (2i,
@@ -321,10 +322,10 @@ the tracker.
 4.9 Latency
 -----------
 
-A sample's residual reaches the demodulator at the fourth rising edge after the edge that samples it at the port,
-and the read bank swaps at the second edge after the one that samples tcon_line. Both are within the limit of five
-cycles, and both show in the results, through the sense phase applied to each sample and the bank that each sample
-reads.
+A sample is loaded into its pin register at the edge that samples it at the port, edge 1, and its residual reaches
+the demodulator at edge 4. The read of slot 0 from the new bank is latched by the macro at edge 2, the first edge
+after the one that samples tcon_line. Both are within the limit of five cycles, and both show in the results, through
+the sense phase applied to each sample and the bank that each sample reads.
 
 5. Memory BIST
 ==============
@@ -414,7 +415,8 @@ the address. An access to a clk_core resource waits for the core and takes at mo
 The clk_core domain keeps shadow copies of the registers marked "frame". They are loaded at the second clk_core
 edge after the one that samples the tracker's locking line start, and at the second edge after the one that samples
 each frame start. A write that took effect at an earlier edge is included, and a later one waits for the next frame
-start. No shadow copy is taken while the core sees the clk_cfg domain in reset. CAND_STEP is read by the core when it
+start. No shadow copy is taken while the core sees the clk_cfg domain in reset. A line start in the cycle right after a
+frame start, which only a line-sync error can give, still closes its listen window by the previous LISTEN_LINES. CAND_STEP is read by the core when it
 is needed (section 4.4). GATE_OPEN is copied into the core in every cycle.
 
 7.2 Register map

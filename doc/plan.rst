@@ -1,0 +1,225 @@
+.. ----------------------------------------------------------------
+.. plan.rst   Deyang-TFE implementation plan and specification
+.. ----------------------------------------------------------------
+
+===========================
+Deyang-TFE design plan
+===========================
+
+Deyang-TFE is the touch front end of an in-cell touch and display driver. It is one flat block, ``tfe`` with top
+module ``tfe_top``, in IHP SG13G2 at 160 MHz, with 20 SRAM macros. The ports, registers and result words are
+specified in the interface specification. This document gives the implementation: the data flow, the pipeline and
+its timing budget, the memories, the clocks, resets and test modes, the floorplan and the power grid.
+
+1. Data flow
+============
+
+The AFE delivers eight 12-bit samples per cycle, one for each lane of 16 channels. Each sample passes the following
+units, each a module of its own. The memories, clock gates and synchronizers sit behind wrappers
+(``tfe_sram_256x32``, ``tfe_sram_256x64``, ``tfe_clock_gate``, ``tfe_reset_sync`` and ``tfe_sync``).
+
+======================  ===============================  =====================================================
+unit                    instances                        function
+======================  ===============================  =====================================================
+tfe_ingress             1                                pin registers of samples and line sync
+tfe_line_tracker        1                                lock, position, line-sync errors, primed flags,
+                                                         listen window control, frame count
+tfe_lane_position       8, one per lane                  position counter copy and bank select beside the
+                                                         template columns, driving the read control
+tfe_template_learner    8                                two template banks, exponential average, residual
+tfe_demodulator         8                                I/Q products with the sense oscillator, 16 x 2
+                                                         accumulators in flops, window headers and words
+tfe_listen_mixer        8 x LISTEN_MIXERS                residual times one candidate's sine and cosine,
+                                                         36-bit sums over a listen window
+tfe_nco                 1 + LISTEN_MIXERS                24-bit phase, sine and cosine table
+tfe_spectrum_store      4, one per lane pair             power of each window, history in one macro
+tfe_hop_controller      1                                schedule, history pointers, ranking pass, hop
+tfe_egress              1                                16-word queue and output register at the south pins
+tfe_regs                1                                AXI4-Lite slave on clk_cfg, shadows on clk_core
+tfe_mbist               1                                March C- sequencer, with a compare collar in each
+                                                         SRAM wrapper
+======================  ===============================  =====================================================
+
+2. Pipeline and timing budget
+=============================
+
+2.1 Sample path
+---------------
+
+The sample stages are counted from the edge that loads the pin registers, edge 1. The following table gives what
+each edge loads on the paths whose latency the AFE fixes.
+
+==========  ===============================================  ===============================================
+edge        sample path                                      line sync path
+==========  ===============================================  ===============================================
+1           pin registers at the south edge                  pin register at the west edge
+2           lane gather register. The macro latches the      lane position counter and bank select. The
+            template read, whose control is combinational    macro latches the read of slot 0 from the new
+            from the pin registers                           bank, so the banks swap within 2 cycles
+3           read data in the capture flops at the macro
+            pins
+4           residual, the demodulator's first stage,
+            within the limit of 5
+5           products
+6           accumulators
+==========  ===============================================  ===============================================
+
+The read control crosses up to 2.5 mm from the line sync pin register on the west edge to the lane position
+counters, about 1.2 ns of wire, and then needs up to 0.97 ns of macro setup. No register is added on that path alone,
+because the bank of slot 0 would then be one line stale. If placed timing needs a transport register there, it is
+added to the sample and to the line sync together, which puts the residual at edge 5, the limit.
+
+2.2 Budget
+----------
+
+The paths that set the clock are pipelined as the following table gives. The period is 6.25 ns, less 190 ps of
+uncertainty and 5% derate on cells and nets.
+
+==================================  =================================  ========================================
+path                                estimate at the slow corner        implementation
+==================================  =================================  ========================================
+template read                       5.1 to 5.4 ns clock to data out    capture flops at the macro pins
+read control                        1.2 ns of wire, logic, 0.97 ns     combinational from the pin registers,
+                                    setup                              counters beside the macros
+13 x 10 bit products                about 4 ns                         registered before the accumulators
+32-bit and 36-bit accumulators      2.5 to 3 ns                        one add per cycle
+cross-die transport (2.6 mm)        about 1 ns with repeaters          own register stage
+20 x 20 bit square of a power       about 5 ns                         two stages, shared by a lane pair
+candidate ranking                   240 entries of 8 lanes             one compare per cycle in every line
+==================================  =================================  ========================================
+
+3. Memories
+===========
+
+Every macro sits behind a wrapper that ties ``A_DLY`` to 1, ties the bit masks high, brings out the BIST ports with
+``A_BIST_CLK`` on the ``A_CLK`` net, captures the read data in flops at the pins, and compares it with the BIST
+expectation. The 20 macros are listed in the following table.
+
+==========  =====================================  =====  =============================  ========================
+use         macro                                  count  word                           address
+==========  =====================================  =====  =============================  ========================
+templates   RM_IHPSG13_1P_256x32_c2_bm_bist        16     templates of a channel pair,   slot x 8 + channel pair
+            (416.64 x 118.78 um)                          12.4 fixed point
+spectra     RM_IHPSG13_1P_256x64_c2_bm_bist        4      power of both lanes of a pair  history x 24 + candidate
+            (784.48 x 118.78 um)
+==========  =====================================  =====  =============================  ========================
+
+In each line one bank of a lane is only read and the other only written, each at most every second cycle. At a line
+start the new read stream and the tail of the old write stream meet on one bank. The read wins and the write waits
+one cycle in a holding register, which falls into the free cycle between two reads. A spectrum store is written at
+most 2 x LISTEN_MIXERS times after each listen close, and the ranking pass and the AXI4-Lite window read it between
+the writes.
+
+The macros hold no known value after power-up or BIST, so each bank has a primed flag, and a bank that is not primed
+reads as zero.
+
+4. Clocks, resets and modes
+===========================
+
+4.1 Clocks
+----------
+
+clk_core (6.25 ns) clocks the datapath and clk_cfg (12.5 ns), its synchronous divide-by-two, clocks the register
+file. The two are timed together, so every transfer between them is a timed register path. The clk_cfg tree is small
+and is delayed at its root to the mean insertion delay of the clk_core tree, so these transfers close hold without
+long buffer chains. The template macros may be clocked early by an offset that is bounded by the setup of their own
+inputs (up to 0.97 ns at the slow corner) and by the fast-corner hold of the flops that capture their data (clock to
+data out is 1.84 ns there).
+
+Clock gates sit behind ``tfe_clock_gate`` (sg13g2_slgcp_1, test enable on ``scan_en``). Every enable comes from a
+flop of the gate's own domain, and CTRL.GATE_OPEN forces every gate open. The gates serve each channel's
+accumulator pair, which is loaded once in 16 cycles, the listen sums when no valid sample arrives, and wide holding
+registers.
+
+4.2 Resets
+----------
+
+Each reset pin enters a two-stage synchronizer of its own clock, and both of its edges are synchronized. The
+synchronized reset drives the reset pins of every flop of its domain, so every flop changes at a clock edge and every
+path between the domains stays timed. In test mode the synchronizers are bypassed.
+
+4.3 Modes
+---------
+
+The three modes are timed with their own constraints, as the following table gives.
+
+=====  ===============================  =============================================  =====================
+mode   clocks                           held by case analysis                          what is timed
+=====  ===============================  =============================================  =====================
+func   clk_core, clk_cfg                test_mode 0, scan_en 0, BIST enable 0          function at 160 MHz
+shift  clk_test (40 ns) on both pins    test_mode 1, scan_en 1                         scan chains
+bist   clk_core, clk_cfg                test_mode 0, scan_en 0, BIST enable 1          BIST ports at 160 MHz
+=====  ===============================  =============================================  =====================
+
+4.4 Scan
+--------
+
+Every flop is a scan flop, stitched into 16 chains by location after global placement. The clk_cfg flops form
+chains of their own, so that no chain crosses between the two trees, and no chain ends on a synchronizer's first
+stage.
+
+5. Floorplan
+============
+
+5.1 Core size
+-------------
+
+The core follows from the synthesized cell area, the macro area and the 63% utilization target, at an aspect ratio
+of 1.45:1 with the long side south. The floorplan script computes it from the netlist and reports it. With the
+plan's estimate of 1.8 mm2 of cells and 1.165 mm2 of macros, the core is 4.71 mm2, or 2612 x 1802 um.
+
+5.2 Regions
+-----------
+
+The macros stand as columns, rotated by 90 degrees so that they are 118.78 um wide. Metal5 runs east to west and can
+then carry signals over them, while Metal2 and Metal4 run north to south in the channels between them. The regions
+are given in the following table, for the plan's core.
+
+==================  =========================  =========================================================================
+region              x (um)                     content
+==================  =========================  =========================================================================
+west spine          0 to 180                   clock and reset entry, registers, line tracker, oscillators, hop
+                                               controller, BIST sequencer
+lane pair p         180 + 607p to 787 + 607p   south part: template columns of lanes 2p and 2p+1 (two macros stacked,
+                                               833 um tall) at the region's west and east sides, pins facing inward,
+                                               with each lane's gather, learner, capture flops and first demodulator
+                                               stages between them. North part: the accumulator banks, the spectrum
+                                               column of the pair and the two lanes' listen mixers
+south strip         y 0 to 100                 ingress and egress pin registers and the gather wiring
+==================  =========================  =========================================================================
+
+The space between a pair's two template columns is 369 x 833 um (0.31 mm2), against about 0.07 mm2 of learner,
+capture flops and first demodulator stages, which leaves room for the 370 macro pins. The accumulator banks (2,048
+flops a pair, about 0.13 mm2) are not latency bound and sit north of the columns with the mixers. No region is
+planned above 65% before the clock tree and repair, and the floorplan script reports each region's cell area against
+its free area.
+
+5.3 Pins
+--------
+
+Both wide buses, sample ingress and result egress, sit on the south edge. Their pins follow the neighbors' order,
+which interleaves the lanes bit by bit (lane 0 bit 0, lane 1 bit 0, and so on), with the egress bits between the
+ingress groups. The project's pin-order file drives both the pin placement and the pin check. AXI4-Lite, line sync,
+clocks, resets, the excitation outputs, BIST and test pins are on the west edge. Signals use Metal1 to Metal5.
+
+6. Power grid and IR drop
+=========================
+
+Supply enters at five VDD and five VSS taps on TopMetal2 along the north edge, at one tenth, three tenths and so on
+of the width. TopMetal2 runs east to west as a bus under the taps and as cross straps, and TopMetal1 runs north to
+south and carries the current to the south edge. The Metal1 rails and Metal5 both run east to west, so the rails are
+joined to TopMetal1 by via stacks where they cross. The rotated macros' Metal4 supply bars also run east to west, so
+each column gets a macro grid whose TopMetal1 straps cross its supply bands. Metal5 serves as local straps over hot
+spots and as landing for the stacks.
+
+The drop limit is 2% (24 mV) per rail at 1.25 times the virus power. Static drop is linear in current, so the limit
+at the virus power itself is 1.6% (19.2 mV), and sign-off runs the virus against that. With the virus estimated at
+0.25 W, 1.25 times is about 0.26 A a rail, and 12 mV of global drop needs about 0.09 ohm from the taps to the south
+edge, or about 410 um of TopMetal1 width a rail. The first power run replaces this estimate.
+
+7. Power virus
+==============
+
+The virus drives every lane in sense and listen at once, with full-scale samples whose sign flips with every sample
+and with every line, so that the learner cannot remove them, every clock gate open and the egress drained. Its power
+must be at least 1.4 times that of the sustained workload, both on the final netlist with the same parasitics.
