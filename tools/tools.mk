@@ -42,3 +42,8 @@ pnr_stage = $(PNR) $(PNR_OPTIONS) -log $(FLOW_BUILD)/logs/$(or $(2),$(1)).log \
 open_session = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit \
                -threads $(THREADS) -log $(2) $(1) > /dev/null 2>&1 \
                || { tail -n 30 $(2); exit 1; }
+
+# $(call four_state_sim,TOP,FILES,LOG) compiles and runs a four-state
+# simulation; the run fails on an error or a failed assertion.
+four_state_sim = $(SIM) sim -DFUNCTIONAL $(2) --top $(1) > $(3) 2>&1 \
+                 || { tail -n 30 $(3); exit 1; }
