@@ -159,3 +159,5 @@ clean:
 	rm -rf $(BUILD) build/signoff-early
 
 FORCE:
+
+include checks.mk

@@ -1,0 +1,59 @@
+#!/usr/bin/env bash
+# ----------------------------------------------------------------
+# ci.sh   Landing checks of Deyang-TFE
+# ----------------------------------------------------------------
+
+set -u
+cd "$(dirname "$0")/.."
+
+THREADS=${THREADS:-8}
+passed=0
+failed=0
+failures=()
+
+# step NAME COMMAND...
+step() {
+    local name=$1
+    shift
+    echo "==== $name"
+    local start=$SECONDS
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "==== $name: pass ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "==== $name: FAIL ($((SECONDS - start)) s)"
+    fi
+}
+
+# A signoff run passes when its verdict is not FAIL or ERROR.
+signoff_step() {
+    local log=$1
+    shift
+    signoff "$@" 2>&1 | tee "$log"
+    local status=${PIPESTATUS[0]}
+    tail -n 1 "$log" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)' && [ "$status" -eq 0 ]
+}
+
+mkdir -p build
+
+# ---------------- Function
+step sign-off-function signoff_step build/ci_function.log \
+    run signoff/tfe.toml --only lock,design,bench,mutants -j "$THREADS" --out build/signoff-ci
+
+step reset-xcheck make xcheck THREADS="$THREADS"
+step model-schedule make model-schedule THREADS="$THREADS"
+
+# ---------------- Flow at full size
+step flow make route THREADS="$THREADS"
+step flow-slack make check-route THREADS="$THREADS"
+step check-floorplan make check-floorplan THREADS="$THREADS"
+step sign-off-early make early THREADS="$THREADS"
+
+echo
+for name in "${failures[@]}"; do
+    echo "failed: $name"
+done
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
