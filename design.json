@@ -25,24 +25,71 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 6.25, "target_ns": 6.25},
-    {"port": "clk_cfg", "period_ns": 12.5, "target_ns": 12.5}
+    {
+      "port": "clk_core",
+      "period_ns": 6.25,
+      "target_ns": 6.25
+    },
+    {
+      "port": "clk_cfg",
+      "period_ns": 12.5,
+      "target_ns": 12.5
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_cfg_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_cfg_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "tfe_tb",
-    "files": ["tb/tfe_model.sv", "tb/tfe_tb.sv"],
+    "files": [
+      "tb/tfe_model.sv",
+      "tb/tfe_tb.sv"
+    ],
     "inc": [],
     "data": [],
-    "seconds": 40,
-    "plusargs": ["+test=workload", "+test=virus"]
+    "seconds": 20,
+    "plusargs": [
+      "+test=workload",
+      "+test=virus",
+      "+test=resets",
+      "+test=linesync",
+      "+test=hop",
+      "+test=windows",
+      "+test=bist",
+      "+test=egress",
+      "+test=axi"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/tfe_model.sv",
-  "macros": ["RM_IHPSG13_1P_256x32_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/tfe_func.sdc"]},
-  "goal": {"figure": "bench_sample_msps", "claimed": 1280},
-  "lineage": {"kind": "own", "documents": ["Correlation Analysis between Transition Information of Flip-Flop sets and Power Consumption"]}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/tfe_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_sample_msps",
+    "claimed": 1280
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Correlation Analysis between Transition Information of Flip-Flop sets and Power Consumption"
+    ]
+  }
 }

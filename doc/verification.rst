@@ -1,0 +1,236 @@
+.. ----------------------------------------------------------------
+.. verification.rst   Testbench and reference model of Deyang-TFE
+.. ----------------------------------------------------------------
+
+================================
+Deyang-TFE testbench and model
+================================
+
+The testbench checks Deyang-TFE at its ports against a bit-exact reference model written from the interface
+specification. The top module ``tfe_tb`` (``tb/tfe_tb.sv``) instantiates ``tfe_top`` as ``dut`` with its default
+parameter. It drives the panel and the AFE, drains the result port like a touch processor, and programs the registers
+through an AXI4-Lite master. Every result word, every cycle of ``exc_phase`` and ``exc_hop``, and every register read
+is compared with the model. A run is chosen with ``+test=NAME`` and ends with ``BENCH PASS`` or ``BENCH FAIL`` as its
+last line.
+
+1. Testbench
+============
+
+1.1 Clocks and timing
+---------------------
+
+clk_core runs with the period given by ``+period_ns`` (6.25 ns by default), and clk_cfg is clk_core divided by two
+with rising edges aligned. All stimulus is applied a quarter period after a clk_core edge and every port is sampled
+three quarters in, so that no input races an edge. Reset pins change at the same point in the cycle. The bench keeps
+its own copy of each two-stage reset synchronizer and knows from it, for every edge, whether each domain is in reset.
+A watchdog ends a run that passes its cycle limit with ``BENCH FAIL``.
+
+1.2 Stimulus
+------------
+
+The panel model sends ``tcon_line`` every 512 cycles and ``tcon_frame`` with chosen line starts. A plan of line lengths
+gives early, late, double and missing line starts. The samples of each lane are the sum of the following parts, each
+enabled by the run.
+
+=====================  ===========================================================================================
+part                   content
+=====================  ===========================================================================================
+display noise          a fixed random waveform per lane that repeats with every line, so per channel and slot
+touch                  an amplitude that grows with the channel number, times the sine of ``exc_phase`` two cycles
+                       earlier, which stands for the excitation driver and the AFE delay
+noise tone             a tone at a candidate's step, with a small offset where a tone must not stay coherent
+AFE noise              uniform random noise
+slot-0 pattern         a value at slot 0 whose sign changes from line to line
+virus                  full scale with the sign of (-1)^(position + line)
+=====================  ===========================================================================================
+
+The excitation follows ``exc_phase`` as the DUT drives it, so that it stays coherent across a hop without the bench
+knowing the sense frequency. All random values come from the bench's own generator with a fixed seed, so a run sees
+the same stimulus from every start state. ``smp_valid`` can have short random gaps, and ``res_ready`` is held high, has
+short random gaps, follows a random duty cycle or is held low for a stall.
+
+1.3 Checks during the run
+-------------------------
+
+The monitor checks the following in every cycle.
+
+===============================================  ==================================================================
+check                                            rule
+===============================================  ==================================================================
+outputs during reset                             res_valid, exc_phase, exc_hop, bist_done and bist_fail low while
+                                                 the core domain is in reset, the AXI4-Lite readys and valids low
+                                                 while the clk_cfg domain is in reset
+idle readys                                      cfg_awready, cfg_wready and cfg_arready high when no access is in
+                                                 progress, from the first cycle after reset
+result handshake                                 res_valid and res_data hold until a transfer
+stray responses                                  no cfg_bvalid or cfg_rvalid without an access
+register reads                                   value of every clk_cfg register as the bench's copy holds it at the
+                                                 edge that accepts the address, response OKAY or DECERR, latency
+BIST                                             bist_done low for exactly 2,568 cycles, every run started by a
+                                                 request within its limit, bist_fail low
+===============================================  ==================================================================
+
+The bench's register copy applies each write at the clk_cfg edge after its address and data are accepted, with the
+byte strobes and field widths, and returns to the reset values when the clk_cfg domain enters reset. One version of it
+is kept for each edge, which gives the model the register values in effect.
+
+1.4 Checks after the run
+------------------------
+
+After the run the model is stepped once for every recorded cycle. The BIST cycles are known by then, because each
+run of 2,568 cycles ends the cycle before ``bist_done`` rises. The replay checks ``exc_phase`` and ``exc_hop`` in every
+cycle, the registers that the core copies (STATUS, PRIMED, LINE_EARLY, LINE_MISSING, HOP_COUNT, BIST_FAIL) against the
+model's values within a few cycles of each read, SPECTRUM reads against the model's spectrum stores, and the
+responses of every access to a clk_core resource against the state of the core reset and of BIST.
+
+The result words are then matched. The model produces the stream of words without the queue, and the delivered
+words must be that stream with whole words left out. Each header's dropped field gives the number of words left out
+since the previous header, so the header must sit exactly that far on in the model's stream, and the sense words
+delivered in between must appear in order. A saturated field of 255 is matched to the next equal header. Words that
+a core reset empties from the queue are not counted, and each core reset starts a new stream. The check also requires
+that a header is not dropped while the sense word produced in its cycle is kept, and that DROPPED equals the words
+left out before the read.
+
+2. Reference model
+==================
+
+The model (``tb/tfe_model.sv``, class ``tfe_model`` in package ``tfe_model_pkg``) follows the datapath of the interface
+specification cycle by cycle. Its constructor takes the number of listen mixers, from 1 to 6, and the bench passes the
+localparam ``MIXERS``, which must equal the design's default LISTEN_MIXERS. A call of ``step`` gives the inputs of one
+cycle (``smp_valid``, ``smp_data``, ``tcon_line``, ``tcon_frame``, whether BIST runs) and the register file as the
+core would copy it at a line start in that cycle, and returns the words produced in that cycle in their order. A call
+of ``reset`` stands for a cycle in core reset. The units of the model are the following.
+
+======================  ===========================================================================================
+unit                    content
+======================  ===========================================================================================
+line tracker            lock, position, early and missing line starts with their counters, frame count, shadow
+                        copies taken at the lock and at each frame start
+learner                 two banks per lane with primed flags, pair writes, residual and template update, the
+                        sample itself learned by a bank that is not primed
+sense oscillator        24-bit phase, the sine table computed with $sin and rounded half away from zero,
+                        exc_phase and exc_hop four cycles late
+sense windows           staggered window starts, line counts, invalid and straddle flags, sample counts, headers and
+                        sense words, lane arbitration
+listen windows          schedule for any mixer count, the in-use mixer on the sense oscillator, power, history with
+                        pointers and counts, previous in-use sums
+hop controller          ranking pass from position 64, excluded bands, hop at a frame start
+BIST                    flags, history and previous sums held clear, windows discarded, memories zero after March C-
+======================  ===========================================================================================
+
+The model does not model the queue timing or the AXI4-Lite slave. The stream check covers the queue, and the register
+copy covers the slave. Where the specification leaves an outcome open, the model records the case and the run fails.
+These cases are a line start within eight cycles of a clk_cfg reset edge, a line of 2 to 7 samples (whose pair write
+meets the next line's read of the same word), a sense window start in the cycle after a frame start that changed
+SENSE_LINES, a ranking pass ended or overlapped by BIST in the cycles in which it may
+or may not have finished, a channel that has not reported its sums when its lane closes the next window, and sense
+sums that wrap without a line-sync error. The stimulus of every run avoids them.
+
+The check ``tests/model_schedule_tb.sv`` runs the model alone for every mixer count from 1 to 6. It checks the sine
+table, the candidates of every window against the schedule table of the specification, that all 24 candidates are
+measured in 24, 12, 8, 6, 5 and 4 windows, that the valid counts follow, and that a short window leaves the base where
+it was.
+
+3. Runs
+=======
+
+The runs and what each checks are given in the following table. Each starts with both resets, reads every register
+and checks its reset value, and programs its own setup. All compare every result word, ``exc_phase`` and ``exc_hop``
+with the model.
+
+==========  ==========================================================================================================
+run         checks
+==========  ==========================================================================================================
+workload    sustained traffic with display noise, a touch on every channel, a noise tone at candidate 13 and AFE
+            noise, ``smp_valid`` always high and ``res_ready`` with short gaps, HOP_EN set. Prints the throughput
+            figure and the run's cycle count.
+virus       the power virus (section 5), prints the mean absolute residual
+resets      core reset alone while words leave, at its minimum length of 8 cycles, with a SPECTRUM read at the first
+            clk_cfg edge after it. Line sync in the first cycle after a core reset. clk_cfg reset alone with a read in
+            flight at its minimum length of 4 clk_cfg cycles, and a write and a read handshaken at the first clk_cfg
+            edge after it. A clk_cfg reset across a frame start, after which the core keeps the old shadow copies.
+            Both resets together in three orders. A long core reset with STATUS, PRIMED, SPECTRUM and BIST_CTRL
+            accesses during it, and a BIST abandoned by core reset. Each reset alone and both together asserted at
+            every cycle position of a SPECTRUM read and of a BIST_CTRL write.
+linesync    a short line right after priming, then an early line start that splits a channel pair, a missing one, a
+            line start 10 cycles late, a double one, an early frame start and a stray ``tcon_frame``, with
+            LINE_EARLY, LINE_MISSING and PRIMED read after each, invalid headers and recovery. A slot-0 pattern makes
+            the two banks differ at slot 0, and the run prints how many lines read slot 0 from differing banks.
+hop         several frames of steady excitation without a noise tone and no hop, then a tone near the sense frequency
+            and exactly one hop, with the straddle flag of lanes 1 to 7 and not lane 0 in the windows at the hop.
+            After a core reset, CAND_MASK and CAND_STEP put two candidates at a multiple of the line rate and one
+            just outside the excluded band, and the only hop goes to that one.
+windows     a frame of 10 lines with 3-line windows, which leaves 1-line windows, with a read of a whole spectrum
+            store after them. Then 32-line windows at full scale in phase with the sense oscillator, with the
+            largest sum printed against 2^31.
+bist        BIST from BIST_CTRL in mid-traffic, with STATUS, SPECTRUM (SLVERR) and a second start during it. BIST
+            from ``bist_start``, and both started together, which runs once. Suppressed windows, relearned
+            templates, invalid headers and zeroed stores afterwards.
+egress      a stall of 3,000 cycles (dropped field saturated), stalls of 60 and 25 cycles, random backpressure, and an
+            early line start that makes two lanes report in one cycle, with DROPPED read afterwards
+axi         address bits 1 and 0 ignored, byte strobes, writes to read-only registers, DECERR at six unmapped
+            addresses, SPECTRUM entries 240 and on, address and data apart, a read at the edge at which a write to the
+            same register takes effect, SPECTRUM reads during the listen writes and the ranking pass, SENSE_LINES
+            writes on both sides of the shadow load at four frame starts of both clk_cfg phases, and SLVERR from
+            clk_core resources during a core reset
+==========  ==========================================================================================================
+
+4. Throughput figure
+====================
+
+The workload run prints ``FIGURE sample_msps N``. N is the sum over the eight lanes of the samples field of the
+delivered headers, divided by the cycles over the same span and scaled to MS/s with the clock period. For each lane
+the span runs from the close of its first delivered window to the close of its last, and the samples of the windows
+that close in it are counted. The close cycles are those of the matching words in the model's stream, so the figure
+does not depend on the egress queue. With ``smp_valid`` always high each lane accounts for one sample per cycle, and
+the figure is 8 x 160 = 1280 at 160 MHz.
+
+5. Power virus
+==============
+
+The virus drives every lane in sense and listen at once. Every sample is full scale with the sign
+(-1)^(position + line), the learning shift is 1 (LEARN_SHIFT 0), sense and listen windows are one line long, GATE_OPEN
+is set and ``res_ready`` is always high. A sign that changes only with the position repeats with every line, and the
+learner would remove it. With the sign also changing from line to line, the template of each slot is driven towards
+the opposite sign in every line and settles near a third of full scale with alternating sign, so the residual stays
+at about 4/3 of full scale. The run prints ``FIGURE virus_mean_abs_residual N``, computed from the model's residuals
+of all valid samples after the first four lines. The residuals are those that the DUT's sense words have been checked
+against.
+
+The stimulus follows the weighted switching activity of "Correlation Analysis between Transition Information of
+Flip-Flop sets and Power Consumption", section 2, which counts every toggle with a weight of one plus its fanout, and
+the correlation of flop groups with that activity in its section 5.
+
+6. Hop run stimulus
+===================
+
+The power of a listen window drops 39 bits of its sums, so every candidate needs a noise floor well above that
+rounding, or the in-use candidate's small difference power outranks candidates that read zero. The hop run therefore
+adds uniform AFE noise of about 320 LSB rms and uses two-line listen windows and a hop margin of 8. The excitation
+starts one line after lock, because a bank that is not primed learns the sample itself and would keep a copy of the
+excitation that beats against the sense oscillator for many lines. The run's durations follow the scan length of
+LISTEN_MIXERS. The no-hop margin of the steady phase has been checked for four mixers, and the steady phase hops once
+the history is ready with one mixer, so its stimulus must be tuned again if the mixer count changes. The flop groups with the largest fanout are the
+sample pipelines, the products, the accumulators and the mixers, and the virus makes each of them toggle in every
+cycle.
+
+7. Running
+==========
+
+The sign-off command builds and runs the bench with Verilator from the project's root. For a local run the bench is
+built with the RTL, the kit's SRAM models RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_1P_256x64_c2_bm_bist and
+RM_IHPSG13_1P_core_behavioral_bm_bist with ``-DFUNCTIONAL``, and the kit's standard-cell models for the clock gate
+(``sg13g2_stdcell.v`` with ``sg13g2_udp.v``):
+
+.. code-block:: sh
+
+   verilator --binary --timing -j 4 --top-module tfe_tb -Wno-fatal -DFUNCTIONAL \
+       $(RTL files of design.json) $(SRAM and cell models) tb/tfe_model.sv tb/tfe_tb.sv
+   obj_dir/Vtfe_tb +test=workload +period_ns=6.25
+
+The model check is built and run alone:
+
+.. code-block:: sh
+
+   verilator --binary --timing -j 4 --top-module model_schedule_tb tb/tfe_model.sv tests/model_schedule_tb.sv
+   obj_dir/Vmodel_schedule_tb
