@@ -28,9 +28,9 @@ R2    serious   The sense oscillator hopped at position 0 while lane l      A ho
                 frequency without a flag.                                   7 that span it carry a straddle flag.
 R3    serious   The in-use candidate is the loudest because of its own      The in-use candidate is left out of the     bench ``+test=hop``: steady excitation for
                 excitation, so the controller hopped away and back every    ranking, and its noise is the power of the  several frames without a hop, then a tone
-                frame.                                                      difference of consecutive windows. A hop    at the sense frequency and one hop
-                                                                            needs a margin and a valid entry for every
-                                                                            candidate.
+                frame.                                                      difference of consecutive windows. A hop    at the sense frequency and one hop. Open:
+                                                                            needs a margin and a full history of 10     a steady phase 400 lines longer still
+                                                                            entries for every usable candidate.         hopped once (section 3)
 R4    serious   A frame that is not a whole number of windows ends with a   Windows restart at every frame start,       bench ``+test=windows``: a frame length
                 short window that looks 20% weaker.                         headers carry the line count, and a short   that leaves a short window
                                                                             listen window is not written to history.
@@ -97,4 +97,21 @@ S5    serious   An asynchronous reset assertion changed flops that feed     Rese
 S6    serious   A short line after priming left words of the other bank     Each bank is primed only by a line that     bench ``+test=linesync``: a short line
                 unwritten, which the next line read as valid templates.     reached position 511, and an unprimed bank  after priming, with invalid headers until
                                                                             reads as zero with the results invalid.     the bank is filled
+====  ========  ==========================================================  ==========================================  ==========================================
+
+3. Findings of the testbench
+============================
+
+The bench found the following weaknesses after the reviews. They are kept here with their state.
+
+====  ========  ==========================================================  ==========================================  ==========================================
+id    severity  failing case                                                fix                                         covered by
+====  ========  ==========================================================  ==========================================  ==========================================
+T1    serious   With one mixer per lane the block hopped during steady      A hop now needs a full history of 10        bench ``+test=hop``: 75 decisions on full
+                excitation at the first decision, when every candidate      entries for every usable candidate and for  histories in the steady phase, none hops
+                had one entry and the templates were still settling from    the one in use.
+                the priming line.
+T2    minor     Each score is the largest of 80 noisy entries, so a single  none yet. The margin or the scoring          open: with the steady phase made 400 lines
+                large entry sets it. With strong AFE noise and a margin     statistic must change, which is a change    longer the block and the model hopped once,
+                of 8, a steady phase can still hop after many decisions.    of the specification.                       about 380 lines after the history filled
 ====  ========  ==========================================================  ==========================================  ==========================================

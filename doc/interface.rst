@@ -303,10 +303,15 @@ quantity           value
 score(k)           the largest valid entry of candidate k over all eight lanes
 usable(k)          CAND_MASK bit k is set and candidate k is outside the excluded bands
 eligible(k)        usable(k), k is not the candidate in use, and k has a valid entry
-ready              every usable candidate other than the one in use has a valid entry, and so has the one in use
+ready              every usable candidate other than the one in use has a full history of 10 valid entries, and so
+                   has the one in use
 best               the eligible candidate with the lowest score, the lowest index on a tie
 hop                HOP_EN is set, ready holds, best exists, and score(best) x 2^HOP_MARGIN < score(in use)
 =================  ==============================================================================================
+
+A hop waits for full histories. A decision on them is not swayed by a single noisy window, nor by the learning
+transient after priming, which lasts a few times 2^k lines (k as in section 4.3) and is over by the time every
+candidate has 10 windows.
 
 A candidate is in an excluded band when its step lies less than 2^(15-k) from a multiple of 32768, the line rate in
 step units, where k is LEARN_SHIFT + 1. The learner removes any signal that repeats with the line. At the band's edge

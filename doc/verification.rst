@@ -199,7 +199,9 @@ against.
 
 The stimulus follows the weighted switching activity of "Correlation Analysis between Transition Information of
 Flip-Flop sets and Power Consumption", section 2, which counts every toggle with a weight of one plus its fanout, and
-the correlation of flop groups with that activity in its section 5.
+the correlation of flop groups with that activity in its section 5. The flop groups with the largest fanout are the
+sample pipelines, the products, the accumulators and the mixers, and the virus makes each of them toggle in every
+cycle.
 
 6. Hop run stimulus
 ===================
@@ -208,11 +210,14 @@ The power of a listen window drops 39 bits of its sums, so every candidate needs
 rounding, or the in-use candidate's small difference power outranks candidates that read zero. The hop run therefore
 adds uniform AFE noise of about 320 LSB rms and uses two-line listen windows and a hop margin of 8. The excitation
 starts one line after lock, because a bank that is not primed learns the sample itself and would keep a copy of the
-excitation that beats against the sense oscillator for many lines. The run's durations follow the scan length of
-LISTEN_MIXERS. The no-hop margin of the steady phase has been checked for four mixers, and the steady phase hops once
-the history is ready with one mixer, so its stimulus must be tuned again if the mixer count changes. The flop groups with the largest fanout are the
-sample pipelines, the products, the accumulators and the mixers, and the virus makes each of them toggle in every
-cycle.
+excitation that beats against the sense oscillator for many lines.
+
+The run's durations follow the scan length of LISTEN_MIXERS. A hop rests on full histories, which take ten scans, and
+the in-use candidate needs one scan more for its first difference, so the steady phase lasts eleven scans and 35
+lines. Each score is the largest of 80 noisy entries and varies from scan to scan. Over the steady phase,
+score(in use) stays below 0.8 x 2^HOP_MARGIN x score(best) with one mixer and below 0.65 times that with four. A
+steady phase 400 lines longer hops once with one mixer, so the stimulus must be checked again if the mixer count or
+the run's length changes.
 
 7. Running
 ==========

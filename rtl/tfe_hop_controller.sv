@@ -354,6 +354,7 @@ module tfe_hop_controller
   logic [TAG_STAGES-1:0] tag_last_q;
   logic [TAG_STAGES-1:0] tag_usable_q;
   logic [TAG_STAGES-1:0] tag_filled_q;
+  logic [TAG_STAGES-1:0] tag_full_q;
   logic [TAG_STAGES-1:0] tag_inuse_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -364,6 +365,7 @@ module tfe_hop_controller
       tag_last_q   <= '0;
       tag_usable_q <= '0;
       tag_filled_q <= '0;
+      tag_full_q   <= '0;
       tag_inuse_q  <= '0;
     end else begin
       tag_valid_q  <= {tag_valid_q[TAG_STAGES-2:0] & {(TAG_STAGES-1){!pass_abort}}, issue};
@@ -372,6 +374,7 @@ module tfe_hop_controller
       tag_last_q   <= {tag_last_q[TAG_STAGES-2:0], pass_hist_q == 4'(HISTORY - 1)};
       tag_usable_q <= {tag_usable_q[TAG_STAGES-2:0], cand_selected_mask & !excluded};
       tag_filled_q <= {tag_filled_q[TAG_STAGES-2:0], count_selected != 4'd0};
+      tag_full_q   <= {tag_full_q[TAG_STAGES-2:0], count_selected == 4'(HISTORY)};
       tag_inuse_q  <= {tag_inuse_q[TAG_STAGES-2:0], pass_cand_q == inuse_q};
     end
   end
@@ -393,6 +396,7 @@ module tfe_hop_controller
   logic                    score_valid_q;
   logic                    score_usable_q;
   logic                    score_filled_q;
+  logic                    score_full_q;
   logic                    score_inuse_q;
   logic [4:0]              score_cand_q;
   logic                    found_q;
@@ -465,6 +469,7 @@ module tfe_hop_controller
       score_valid_q  <= 1'b0;
       score_usable_q <= 1'b0;
       score_filled_q <= 1'b0;
+      score_full_q   <= 1'b0;
       score_inuse_q  <= 1'b0;
       score_cand_q   <= '0;
       found_q        <= 1'b0;
@@ -475,6 +480,7 @@ module tfe_hop_controller
       score_valid_q  <= tag_valid_q[LAST] & tag_last_q[LAST] & !pass_abort;
       score_usable_q <= tag_usable_q[LAST];
       score_filled_q <= tag_filled_q[LAST];
+      score_full_q   <= tag_full_q[LAST];
       score_inuse_q  <= tag_inuse_q[LAST];
       eval_q         <= score_valid_q & (score_cand_q == 5'(CANDIDATES - 1)) & !pass_abort;
 
@@ -485,7 +491,7 @@ module tfe_hop_controller
       end else if (score_valid_q) begin
         score_cand_q <= score_cand_q + 5'd1;
         if (score_inuse_q || score_usable_q) begin
-          ready_q <= ready_q & score_filled_q;
+          ready_q <= ready_q & score_full_q;
         end
         if (eligible && better) begin
           found_q <= 1'b1;

@@ -844,14 +844,14 @@ package tfe_model_pkg;
             if (spectrum[l][h * CANDIDATES + k] > score[k])
               score[k] = spectrum[l][h * CANDIDATES + k];
       end
-      ready = hist_count[in_use] > 0;
+      ready = hist_count[in_use] == HISTORY;
       best  = -1;
       for (int k = 0; k < CANDIDATES; k++) begin
         if (k == in_use || !usable[k])
           continue;
-        if (hist_count[k] == 0)
+        if (hist_count[k] < HISTORY)
           ready = 0;
-        else if (best < 0 || score[k] < score[best])
+        if (hist_count[k] > 0 && (best < 0 || score[k] < score[best]))
           best = k;
       end
       pass_running = 1;

@@ -1854,9 +1854,9 @@ module tfe_tb;
     int scan_lines;
     int ready_lines;
 
-    // Two scans fill the history, and the in-use candidate needs both
+    // Ten scans fill the history, and the in-use candidate needs one more
     scan_lines  = 2 * ((CANDIDATES + MIXERS - 1) / MIXERS);
-    ready_lines = 2 * scan_lines + 3;
+    ready_lines = (HISTORY + 1) * scan_lines + 3;
 
     // Steady excitation without a noise tone, then a tone at the sense frequency
     s              = default_setup();
