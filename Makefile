@@ -137,7 +137,7 @@ $(BUILD)/%.png: $(BUILD)/%.def
 
 # ---------------- Checks
 early: $(BUILD)/place.def
-	signoff run signoff/tfe.toml --early $< --out build/signoff-early
+	signoff run signoff/tfe.toml --early $< --out $(BUILD)/signoff-early
 
 check-floorplan: $(BUILD)/place.def
 	FLOW_CHECK_DEF=$< $(call open_session,flow/check_floorplan.tcl,$(BUILD)/logs/check_floorplan.log)
@@ -156,7 +156,7 @@ pins-file:
 	tclsh flow/pin_order.tcl constraints/tfe_pins.txt
 
 clean:
-	rm -rf $(BUILD) build/signoff-early
+	rm -rf $(BUILD)
 
 FORCE:
 

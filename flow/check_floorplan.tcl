@@ -59,7 +59,7 @@ check utilization [expr {$utilization_now >= $utilization - 0.02 && $utilization
 # Macros
 # ------------------------------------------------------------------
 
-set pair_width [expr {($core_width - $spine_width) / 4.0}]
+set boxes [region_boxes]
 set bad {}
 set counts [dict create $template_master 0 $spectrum_master 0]
 foreach inst $macros {
@@ -72,14 +72,23 @@ foreach inst $macros {
     }
     if {$master eq $template_master && [string match $template_pattern $name]} {
         set lane [name_index lane $name]
-        set left [expr {$core_x0 + $spine_width + ($lane / 2) * $pair_width}]
+        if {$lane < 0 || $lane > 7} {
+            lappend bad "$name has no lane"
+            continue
+        }
+        lassign [lindex [dict get $boxes pair[expr {$lane / 2}]_south] 0] left bottom right top
+        lassign [lindex [dict get $boxes pair[expr {$lane / 2}]_north] 0] - - - top
         set facing [expr {$lane % 2 ? "west" : "east"}]
-        set inside [expr {$x0 >= $left && $x1 <= $left + $pair_width && $y0 >= $core_y0 + $strip_height}]
+        set inside [expr {$x0 >= $left && $x1 <= $right && $y0 >= $bottom && $y1 <= $top}]
     } elseif {$master eq $spectrum_master && [string match $spectrum_pattern $name]} {
         set pair [name_index pair $name]
-        set left [expr {$core_x0 + $spine_width + $pair * $pair_width}]
+        if {$pair < 0 || $pair > 3} {
+            lappend bad "$name has no lane pair"
+            continue
+        }
+        lassign [lindex [dict get $boxes pair${pair}_north] 0] left bottom right top
         set facing west
-        set inside [expr {$x0 >= $left && $x1 <= $left + $pair_width}]
+        set inside [expr {$x0 >= $left && $x1 <= $right && $y0 >= $bottom && $y1 <= $top}]
     } else {
         lappend bad "$name is no macro of the plan"
         continue
@@ -123,22 +132,7 @@ check keep-outs [expr {![llength $intruders]}] "[llength $intruders] cells insid
 
 # ---------------- Regions
 set planned [planned_areas]
-set placed {}
-set boxes [region_boxes]
-foreach inst $cells {
-    set master [$inst getMaster]
-    set area [expr {double([$master getWidth]) * [$master getHeight] / $unit / $unit}]
-    lassign [box_um [$inst getBBox]] x0 y0 x1 y1
-    set x [expr {($x0 + $x1) / 2}]
-    set y [expr {($y0 + $y1) / 2}]
-    dict for {region box} $boxes {
-        lassign $box bx0 by0 bx1 by1
-        if {$x >= $bx0 && $x < $bx1 && $y >= $by0 && $y < $by1} {
-            dict set placed $region [expr {([dict exists $placed $region] ? [dict get $placed $region] : 0.0) + $area}]
-            break
-        }
-    }
-}
+set placed [placed_areas]
 foreach {kind areas} [list planned $planned placed $placed] {
     set table [region_table $areas]
     print_region_table $table $kind

@@ -38,22 +38,39 @@ set column_width    [expr {double([$template getHeight]) / $unit}]
 set template_length [expr {double([$template getWidth]) / $unit}]
 set spectrum_length [expr {double([$spectrum getWidth]) / $unit}]
 
+# The core is rounded to the core grid before the sites and rows, so
+# that small changes of the netlist keep its size and the supply taps.
+proc on_grid {length} {
+    global core_grid
+    expr {round($length / $core_grid) * $core_grid}
+}
 set core_area   [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {sqrt($core_area / $aspect_ratio)}]
+set core_height [on_grid [expr {sqrt($core_area / $aspect_ratio)}]]
+set core_width  [on_grid [expr {$aspect_ratio * $core_height}]]
+
+# ---------------- Spine and strip
+# The south strip and the west spine are as large as their planned cells
+# need at the region fill, in steps of the core grid, and no smaller than
+# the plan's, which leaves the strip room for the gather wiring.
+set plan [plan_regions]
+set planned [planned_areas $plan]
+set strip_height [expr {max($strip_height, ceil([dict get $planned south_strip] / $region_fill / $core_width / $core_grid) * $core_grid)}]
 
 # The template stack and the spectrum column must fit above the south
 # strip. A smaller design keeps that height and runs below the target.
 set least_height [expr {$strip_height + 4 * $macro_halo + 2 * $template_length + $bank_gap + $spectrum_length}]
 if {$core_height < $least_height} {
     puts "Floorplan: core raised from [format %.0f $core_height] um to [format %.0f $least_height] um to hold the macro columns"
-    set core_height $least_height
+    set core_height [expr {ceil($least_height / $core_grid) * $core_grid}]
+    set core_width  [on_grid [expr {$aspect_ratio * $core_height}]]
 }
-set core_width [expr {$aspect_ratio * $core_height}]
+set spine_width [expr {max($spine_width, ceil([dict get $planned west_spine] / $region_fill / ($core_height - $strip_height) / $core_grid) * $core_grid)}]
+puts [format "Floorplan: south strip %.0f um tall, west spine %.0f um wide" $strip_height $spine_width]
 
 set site_width [expr {double([[$db findMaster sg13g2_inv_1] getWidth]) / $unit}]
 set row_height [expr {double([[$db findMaster sg13g2_inv_1] getHeight]) / $unit}]
-set core_width  [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+set core_width  [expr {ceil($core_width / $site_width - 1e-6) * $site_width}]
+set core_height [expr {ceil($core_height / $row_height - 1e-6) * $row_height}]
 
 # The margins are whole sites and whole rows.
 set margin_x    [expr {round($core_margin / $site_width) * $site_width}]
@@ -149,10 +166,37 @@ foreach {inst x y facing} $placements {
 }
 
 # ------------------------------------------------------------------
-# Region densities
+# Regions
 # ------------------------------------------------------------------
 
-set planned [planned_areas]
+# Each pair's north part reaches down the channel between the upper
+# banks until both parts have the same planned density, since the north
+# part alone would be over the limit.
+set rows {}
+foreach {region cells room density} [region_table $planned [plan_boxes]] {
+    dict set rows $region [list $cells $room]
+}
+set deepest [plan_boxes {0 0 1 0 2 0 3 0}]
+set split {}
+for {set pair 0} {$pair < 4} {incr pair} {
+    lassign [dict get $rows pair${pair}_north] north north_room
+    lassign [dict get $rows pair${pair}_south] south south_room
+    set shift [expr {($north * $south_room - $south * $north_room) / ($north + $south)}]
+    lassign [lindex [dict get $deepest pair${pair}_north] 1] cx0 cy0 cx1 cy1
+    set y [expr {$cy1 - max(0.0, $shift) / ($cx1 - $cx0)}]
+    dict set split $pair [expr {$core_y0 + round(($y - $core_y0) / $row_height) * $row_height}]
+}
+set boxes [plan_boxes $split]
+dict for {region list} $boxes {
+    set fence [odb::dbRegion_create $block $region]
+    $fence setRegionType EXCLUSIVE
+    foreach box $list {
+        odb::dbBox_create $fence {*}[lmap value $box { expr {round($value * $unit)} }]
+    }
+}
+puts "Regions: the north parts reach down to [join [lmap {pair y} $split { format %.1f $y }] {, }] um"
+
+# ---------------- Densities
 set table [region_table $planned]
 print_region_table $table planned
 sta::redirect_file_begin $build/reports/floorplan_plan.txt
@@ -171,6 +215,18 @@ foreach {region cells room density} $table {
 
 source flow/scan.tcl
 scan_swap
+
+# ---------------- Region groups
+# The swap has made the flops anew, so the groups take the plan by name.
+set groups {}
+foreach fence [$block getRegions] {
+    dict set groups [$fence getName] [odb::dbGroup_create $fence [$fence getName]]
+}
+foreach inst [$block getInsts] {
+    if {[dict exists $plan [$inst getName]]} {
+        [dict get $groups [dict get $plan [$inst getName]]] addInst $inst
+    }
+}
 
 source flow/pins.tcl
 

@@ -16,34 +16,129 @@ scan_stitch
 # ---------------- Placement with the chains
 global_placement -incremental -density $place_density -pad_left $place_pad -pad_right $place_pad
 
+# ------------------------------------------------------------------
+# Reset and scan enable trees
+# ------------------------------------------------------------------
+
+# The synchronized resets and the scan enable each reach some 20,000
+# pins. Repair would string their buffers in long chains, so each gets a
+# tree of its own here, at most tree_fanout loads a cell on every level.
+
+# Sinks cut in halves across the longer side of their spread, until no
+# cluster holds more than tree_fanout. Every cut but the last leaves
+# whole clusters on its first side.
+proc cluster_sinks {sinks} {
+    global tree_fanout
+    set count [llength $sinks]
+    if {$count <= $tree_fanout} {
+        return [list $sinks]
+    }
+    set xs [lmap sink $sinks { lindex $sink 1 }]
+    set ys [lmap sink $sinks { lindex $sink 2 }]
+    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -real -index [expr {$wide ? 1 : 2}] $sinks]
+    set cut [expr {(($count + $tree_fanout - 1) / $tree_fanout / 2) * $tree_fanout}]
+    concat [cluster_sinks [lrange $sorted 0 [expr {$cut - 1}]]] [cluster_sinks [lrange $sorted $cut end]]
+}
+
+# A buffer of the tree at the middle of what it drives
+proc tree_buffer {cell name x y} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $cell]
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setLocation [expr {round($x - [$master getWidth] / 2.0)}] [expr {round($y - [$master getHeight] / 2.0)}]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm X] connect [odb::dbNet_create $block ${name}_net]
+    return $inst
+}
+
+# Tree from the loads up to a root buffer beside the net's driver
+proc build_tree {net name} {
+    global tree_fanout tree_buffers tree_root_buffer
+    set sinks {}
+    set driver_box {}
+    foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+        if {[$iterm isOutputSignal]} {
+            set driver_box [list $x $y]
+        } else {
+            lappend sinks [list $iterm $x $y]
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        set driver_box [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+    }
+    set loads [llength $sinks]
+    set level 0
+    set buffers 0
+    while {[llength $sinks] > 1} {
+        set next {}
+        set index 0
+        set last [expr {[llength $sinks] <= $tree_fanout}]
+        set cell [expr {$last ? $tree_root_buffer : [lindex $tree_buffers [expr {min($level, [llength $tree_buffers] - 1)}]]}]
+        foreach cluster [expr {$last ? [list $sinks] : [cluster_sinks $sinks]}] {
+            if {$last} {
+                lassign $driver_box x y
+            } else {
+                set x [tcl::mathop::+ {*}[lmap sink $cluster { lindex $sink 1 }]]
+                set y [tcl::mathop::+ {*}[lmap sink $cluster { lindex $sink 2 }]]
+                set x [expr {$x / [llength $cluster]}]
+                set y [expr {$y / [llength $cluster]}]
+            }
+            set inst [tree_buffer $cell ${name}_${level}_${index} $x $y]
+            set output [[$inst findITerm X] getNet]
+            foreach sink $cluster {
+                set iterm [lindex $sink 0]
+                $iterm disconnect
+                $iterm connect $output
+            }
+            lappend next [list [$inst findITerm A] $x $y]
+            incr index
+            incr buffers
+        }
+        set sinks $next
+        incr level
+    }
+    [lindex $sinks 0 0] connect $net
+    puts "Tree: [$net getName] to $loads loads through $buffers buffers on $level levels"
+}
+
+# Output of a reset synchronizer, behind its test bypass
+proc reset_net {sync} {
+    set block [ord::get_db_block]
+    set pattern [format {^%s\.stage_q\\?\[1\\?\]} $sync]
+    foreach inst [$block getInsts] {
+        if {![regexp $pattern [$inst getName]]} continue
+        foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+            set bypass [[$iterm getInst] findITerm S]
+            if {$bypass ne "NULL"} {
+                return [[[$iterm getInst] findITerm X] getNet]
+            }
+        }
+    }
+    error "Tree: no reset bypass behind $sync"
+}
+
+set block [ord::get_db_block]
+build_tree [reset_net u_rst_core] core_reset_tree
+build_tree [reset_net u_rst_cfg] cfg_reset_tree
+build_tree [[$block findBTerm $scan_enable] getNet] scan_enable_tree
+
 # ---------------- Electrical repair
-# The scan enable and the resets get their buffer trees here.
 estimate_parasitics -placement
 repair_tie_fanout sg13g2_tielo/L_LO
 repair_tie_fanout sg13g2_tiehi/L_HI
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -buffer_gain $buffer_gain
 set_placement_padding -global -left $place_pad -right $place_pad
+join_regions
 detailed_placement
 check_placement
 
 # ---------------- Region densities as placed
-set block [ord::get_db_block]
-set boxes [region_boxes]
-set placed {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
-    lassign [box_um [$inst getBBox]] x0 y0 x1 y1
-    set x [expr {($x0 + $x1) / 2}]
-    set y [expr {($y0 + $y1) / 2}]
-    dict for {region box} $boxes {
-        lassign $box bx0 by0 bx1 by1
-        if {$x >= $bx0 && $x < $bx1 && $y >= $by0 && $y < $by1} {
-            set area [expr {($x1 - $x0) * ($y1 - $y0)}]
-            dict set placed $region [expr {([dict exists $placed $region] ? [dict get $placed $region] : 0.0) + $area}]
-            break
-        }
-    }
-}
+set placed [placed_areas]
 set table [region_table $placed]
 print_region_table $table placed
 sta::redirect_file_begin $build/reports/place_regions.txt

@@ -21,11 +21,14 @@ set site          CoreSite
 # ---------------- Floorplan
 set utilization       0.63
 set aspect_ratio      1.45
+set core_grid         20.0
 set core_margin       10.08
+set region_fill       0.60
 set spine_width       180.0
 set strip_height      100.0
 set macro_halo        6.0
 set pin_side_halo     20.0
+set capture_depth     40.0
 set bank_gap          8.0
 set region_limit      0.65
 set template_master   RM_IHPSG13_1P_256x32_c2_bm_bist
@@ -34,13 +37,16 @@ set template_pattern  {*u_learner*u_bank*u_macro}
 set spectrum_pattern  {*u_spectrum*u_bank*u_macro}
 
 # Regions of the plan, matched in order against instance names. The
-# lane or pair index is taken from the name. Beside each template column
-# stand the lane's gather stages, position counter, learner with its
-# read capture, and the demodulator's first stage.
+# lane or pair index is taken from the name. The north part of a pair
+# holds the accumulator banks, the listen mixers with their clock gates
+# and the spectrum store. The rest of a lane stands between its pair's
+# template columns: gather stages, position counter, learner with its
+# read capture, and the demodulator's stages ahead of and behind the
+# banks, whose result words go south to the egress.
 set region_rules {
     south_strip  {*u_ingress* *u_egress*}
-    pair_south   {*lane*_s2* *lane*_s3* *lane*u_position* *lane*u_learner* *lane*u_demod*_s4*}
-    pair_north   {*lane* *u_spectrum* *pair*}
+    pair_north   {g_lane*.u_demod.g_channel* g_lane*.u_mixer* g_lane*.u_accumulate_gate* g_lane*.u_result_gate* g_pair*.u_spectrum*}
+    pair_south   {g_lane*}
 }
 
 # ---------------- Pins
@@ -93,6 +99,12 @@ set sync_first_stage   {(sync|reset|rst).*stage_q\\?\[0\\?\]}
 set place_density      0.65
 set place_pad          1
 set buffer_gain        4.0
+
+# Buffer trees of the resets and the scan enable, by level from the
+# leaves. Levels above the last cell named take that cell.
+set tree_fanout        8
+set tree_buffers       {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set tree_root_buffer   sg13g2_buf_16
 set layout_dont_use {
     sg13g2_IOPad* sg13g2_sighold
     sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2

@@ -108,24 +108,98 @@ proc name_index {word name} {
     return -1
 }
 
-# Regions of the plan in die microns, from the core and the settings
-proc region_boxes {} {
-    global spine_width strip_height macro_halo bank_gap template_master
-    lassign [box_um [[ord::get_db_block] getCoreArea]] x0 y0 x1 y1
-    set template [[ord::get_db] findMaster $template_master]
-    set unit [[ord::get_db_tech] getDbUnitsPerMicron]
-    set length [expr {double([$template getWidth]) / $unit}]
-    set stack_top [expr {$y0 + $strip_height + 2 * $macro_halo + 2 * $length + $bank_gap}]
-    set pair_width [expr {($x1 - $x0 - $spine_width) / 4.0}]
-    dict set boxes south_strip [list $x0 $y0 $x1 [expr {$y0 + $strip_height}]]
-    dict set boxes west_spine  [list $x0 [expr {$y0 + $strip_height}] [expr {$x0 + $spine_width}] $y1]
+# ---------------- Regions
+# Regions of the plan in die microns, as lists of boxes. The floorplan
+# sizes the spine and the strip and places the template columns a halo
+# beyond them. A pair's south part holds the channel beside the lower
+# banks, and beside the upper banks a strip in front of each column's
+# pins. The north part holds the pair above the stack and the channel
+# between those strips down to split, the height that gives both parts
+# the same planned density. The floorplan writes the regions into the
+# layout, and later stages read them back from there.
+proc plan_boxes {{split {}}} {
+    global macro_halo pin_side_halo capture_depth template_pattern
+    set block [ord::get_db_block]
+    lassign [box_um [$block getCoreArea]] x0 y0 x1 y1
+    set columns {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] && [string match $template_pattern [$inst getName]]} {
+            dict set columns [name_index lane [$inst getName]] [name_index u_bank [$inst getName]] [box_um [$inst getBBox]]
+        }
+    }
+    if {[dict size $columns] != 8} {
+        error "Regions: [dict size $columns] lanes with template columns, the plan has 8"
+    }
+    set all [concat {*}[lmap {lane banks} $columns { dict values $banks }]]
+    set spine_x   [expr {[tcl::mathfunc::min {*}[lmap box $all { lindex $box 0 }]] - $macro_halo}]
+    set strip_y   [expr {[tcl::mathfunc::min {*}[lmap box $all { lindex $box 1 }]] - $macro_halo}]
+    set stack_top [expr {[tcl::mathfunc::max {*}[lmap box $all { lindex $box 3 }]] + $macro_halo}]
+    set lower_top [expr {[tcl::mathfunc::max {*}[lmap {lane banks} $columns { lindex [dict get $banks 0] 3 }]] + $macro_halo}]
+    set pair_width [expr {($x1 - $spine_x) / 4.0}]
+    dict set boxes south_strip [list [list $x0 $y0 $x1 $strip_y]]
+    dict set boxes west_spine  [list [list $x0 $strip_y $spine_x $y1]]
     for {set pair 0} {$pair < 4} {incr pair} {
-        set left  [expr {$x0 + $spine_width + $pair * $pair_width}]
+        set left  [expr {$spine_x + $pair * $pair_width}]
         set right [expr {$left + $pair_width}]
-        dict set boxes pair${pair}_south [list $left [expr {$y0 + $strip_height}] $right $stack_top]
-        dict set boxes pair${pair}_north [list $left $stack_top $right $y1]
+        set west  [expr {[lindex [dict get $columns [expr {2 * $pair}] 1] 2] + $pin_side_halo + $capture_depth}]
+        set east  [expr {[lindex [dict get $columns [expr {2 * $pair + 1}] 1] 0] - $pin_side_halo - $capture_depth}]
+        set y [expr {[dict exists $split $pair] ? max($lower_top, min($stack_top, [dict get $split $pair])) : $stack_top}]
+        set south [list [list $left $strip_y $right $y]]
+        set north [list [list $left $stack_top $right $y1]]
+        if {$y < $stack_top} {
+            lappend south [list $left $y $west $stack_top] [list $east $y $right $stack_top]
+            lappend north [list $west $y $east $stack_top]
+        }
+        dict set boxes pair${pair}_south $south
+        dict set boxes pair${pair}_north $north
     }
     return $boxes
+}
+
+# Regions as the layout holds them
+proc region_boxes {} {
+    set block [ord::get_db_block]
+    set boxes {}
+    foreach region [$block getRegions] {
+        dict set boxes [$region getName] [lmap box [$region getBoundaries] { box_um $box }]
+    }
+    if {![dict size $boxes]} {
+        error "Regions: the layout holds no regions"
+    }
+    return $boxes
+}
+
+# Region whose boxes lie nearest a point, 0 away for one that holds it
+proc region_at {boxes x y} {
+    set nearest ""
+    set distance inf
+    dict for {region list} $boxes {
+        foreach box $list {
+            lassign $box bx0 by0 bx1 by1
+            set gap [expr {max($bx0 - $x, 0, $x - $bx1) + max($by0 - $y, 0, $y - $by1)}]
+            if {$gap < $distance} {
+                set distance $gap
+                set nearest $region
+            }
+        }
+    }
+    return $nearest
+}
+
+# Cell area by the region where each cell stands
+proc placed_areas {} {
+    set block [ord::get_db_block]
+    set boxes [region_boxes]
+    set areas {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} continue
+        lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+        set region [region_at $boxes [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+        set area [expr {($x1 - $x0) * ($y1 - $y0)}]
+        dict set areas $region [expr {([dict exists $areas $region] ? [dict get $areas $region] : 0.0) + $area}]
+    }
+    return $areas
 }
 
 # Planned region of a cell, by the rules of the settings
@@ -147,15 +221,11 @@ proc region_of {name} {
     return west_spine
 }
 
-# Cell area planned for each region. Synthesis and repair give their own
-# cells names without a hierarchy (_123_), so those take the region that
-# most of their neighbours have, over nets of modest fanout.
-proc planned_areas {} {
-    global scan_twins
-    set db    [ord::get_db]
+# Planned region of every cell by name. Synthesis and repair give their
+# own cells names without a hierarchy (_123_), so those take the region
+# that most of their neighbours have, over nets of modest fanout.
+proc plan_regions {} {
     set block [ord::get_db_block]
-    set unit  [[ord::get_db_tech] getDbUnitsPerMicron]
-    set twin_of [dict create {*}$scan_twins]
     set region_by_id {}
     set open {}
     foreach inst [$block getInsts] {
@@ -191,51 +261,105 @@ proc planned_areas {} {
         set region_by_id [dict merge $region_by_id $found]
         set open $still
     }
-    set areas {}
+    set plan {}
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} continue
+        set id [$inst getId]
+        dict set plan [$inst getName] [expr {[dict exists $region_by_id $id] ? [dict get $region_by_id $id] : "west_spine"}]
+    }
+    return $plan
+}
+
+# Cell area planned for each region, from a plan by name if given. Once
+# the floorplan has made the regions, a region's plan is its group, and
+# cells that the layout adds later (groups ending in _added) count only
+# where they stand.
+proc planned_areas {{members {}}} {
+    global scan_twins
+    set db    [ord::get_db]
+    set block [ord::get_db_block]
+    set unit  [[ord::get_db_tech] getDbUnitsPerMicron]
+    set twin_of [dict create {*}$scan_twins]
+    foreach group [$block getGroups] {
+        if {[$group getRegion] eq "NULL" || [string match *_added [$group getName]]} continue
+        foreach inst [$group getInsts] {
+            dict set members [$inst getName] [$group getName]
+        }
+    }
+    if {![dict size $members]} {
+        set members [plan_regions]
+    }
+    set areas {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $members [$inst getName]]} continue
+        set master [$inst getMaster]
         if {[dict exists $twin_of [$master getName]]} {
             set master [$db findMaster [dict get $twin_of [$master getName]]]
         }
-        set region [expr {[dict exists $region_by_id [$inst getId]] ? [dict get $region_by_id [$inst getId]] : "west_spine"}]
+        set region [dict get $members [$inst getName]]
         set area [expr {double([$master getWidth]) * [$master getHeight] / $unit / $unit}]
         dict set areas $region [expr {([dict exists $areas $region] ? [dict get $areas $region] : 0.0) + $area}]
     }
     return $areas
 }
 
-# Free row area of each region and the cell area planned for it
-proc region_table {cell_areas} {
+# ---------------- Region groups
+# Every region is a fence. Cells that placement adds, such as tree and
+# repair buffers and tie cells, belong to no group at first and could
+# not be legalized inside any fence, so each joins the region where it
+# stands.
+proc join_regions {} {
     set block [ord::get_db_block]
     set boxes [region_boxes]
-    set blockages [lmap blockage [$block getBlockages] { box_um [$blockage getBBox] }]
+    set added {}
     foreach region [dict keys $boxes] {
-        dict set free $region 0.0
-    }
-    foreach row [$block getRows] {
-        lassign [box_um [$row getBBox]] rx0 ry0 rx1 ry1
-        dict for {region box} $boxes {
-            lassign $box bx0 by0 bx1 by1
-            set width  [expr {min($rx1, $bx1) - max($rx0, $bx0)}]
-            set height [expr {min($ry1, $by1) - max($ry0, $by0)}]
-            if {$width <= 0 || $height <= 0} continue
-            set area [expr {$width * $height}]
-            foreach keepout $blockages {
-                lassign $keepout kx0 ky0 kx1 ky1
-                set kw [expr {min($rx1, $bx1, $kx1) - max($rx0, $bx0, $kx0)}]
-                set kh [expr {min($ry1, $by1, $ky1) - max($ry0, $by0, $ky0)}]
-                if {$kw > 0 && $kh > 0} {
-                    set area [expr {$area - $kw * $kh}]
-                }
-            }
-            dict set free $region [expr {[dict get $free $region] + $area}]
+        set group [$block findGroup ${region}_added]
+        if {$group eq "NULL"} {
+            set group [odb::dbGroup_create [$block findRegion $region] ${region}_added]
         }
+        dict set added $region $group
     }
+    set count 0
+    foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} continue
+        lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+        [dict get $added [region_at $boxes [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]] addInst $inst
+        incr count
+    }
+    puts "Regions: $count new cells joined the regions where they stand"
+}
+
+# Free row area of each region and the cell area planned for it
+proc region_table {cell_areas {boxes {}}} {
+    set block [ord::get_db_block]
+    if {![dict size $boxes]} {
+        set boxes [region_boxes]
+    }
+    set blockages [lmap blockage [$block getBlockages] { box_um [$blockage getBBox] }]
     set table {}
-    foreach region [dict keys $boxes] {
+    dict for {region list} $boxes {
+        set room 0.0
+        foreach row [$block getRows] {
+            lassign [box_um [$row getBBox]] rx0 ry0 rx1 ry1
+            foreach box $list {
+                lassign $box bx0 by0 bx1 by1
+                set width  [expr {min($rx1, $bx1) - max($rx0, $bx0)}]
+                set height [expr {min($ry1, $by1) - max($ry0, $by0)}]
+                if {$width <= 0 || $height <= 0} continue
+                set area [expr {$width * $height}]
+                foreach keepout $blockages {
+                    lassign $keepout kx0 ky0 kx1 ky1
+                    set kw [expr {min($rx1, $bx1, $kx1) - max($rx0, $bx0, $kx0)}]
+                    set kh [expr {min($ry1, $by1, $ky1) - max($ry0, $by0, $ky0)}]
+                    if {$kw > 0 && $kh > 0} {
+                        set area [expr {$area - $kw * $kh}]
+                    }
+                }
+                set room [expr {$room + $area}]
+            }
+        }
         set cells [expr {[dict exists $cell_areas $region] ? [dict get $cell_areas $region] : 0.0}]
-        set room [dict get $free $region]
         lappend table $region $cells $room [expr {$room > 0 ? $cells / $room : 1.0}]
     }
     return $table

@@ -67,13 +67,15 @@ output_ns = [0.0, 16.0]
 
 # Five VDD and five VSS taps on the TopMetal2 bus along the north edge,
 # at odd tenths of the core width, with VDD on the northern strap. The
-# figures are those of the planned core of 2612.16 x 1803.06 um at
-# (10.08, 11.34). The floorplan stage writes the figures of each build
-# to reports/power_sources.txt, and the floorplan check fails where a
-# tap here misses its bus.
+# floorplan rounds the core to a 20 um grid before the sites and rows, so
+# small changes of the netlist keep these figures. They are those of the
+# core of 2760.48 x 1901.34 um at (10.08, 11.34) with LISTEN_MIXERS = 1.
+# The floorplan stage writes the figures of each build to
+# reports/power_sources.txt, and the floorplan check fails where a tap
+# here misses its bus.
 [power]
-sources.VDD = [["TopMetal2", 271.30, 1788.40], ["TopMetal2", 793.73, 1788.40], ["TopMetal2", 1316.16, 1788.40], ["TopMetal2", 1838.59, 1788.40], ["TopMetal2", 2361.02, 1788.40]]
-sources.VSS = [["TopMetal2", 271.30, 1764.40], ["TopMetal2", 793.73, 1764.40], ["TopMetal2", 1316.16, 1764.40], ["TopMetal2", 1838.59, 1764.40], ["TopMetal2", 2361.02, 1764.40]]
+sources.VDD = [["TopMetal2", 286.13, 1886.68], ["TopMetal2", 838.22, 1886.68], ["TopMetal2", 1390.32, 1886.68], ["TopMetal2", 1942.42, 1886.68], ["TopMetal2", 2494.51, 1886.68]]
+sources.VSS = [["TopMetal2", 286.13, 1862.68], ["TopMetal2", 838.22, 1862.68], ["TopMetal2", 1390.32, 1862.68], ["TopMetal2", 1942.42, 1862.68], ["TopMetal2", 2494.51, 1862.68]]
 
 # ------------------------------------------------------------------
 # Scan and macros
@@ -111,3 +113,26 @@ scheme = "other"
 from   = ["rst_core_n", "rst_cfg_n"]
 modes  = ["shift"]
 reason = "test mode bypasses the reset synchronizers, and the tester holds both resets released while it shifts"
+
+# ------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------
+
+# AXI4-Lite addresses are word addresses, and no writable register is
+# wider than 24 bits, so the byte-address bits, the top data byte and its
+# strobe are never read.
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_awaddr[0]", "cfg_awaddr[1]", "cfg_araddr[0]", "cfg_araddr[1]",
+          "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]",
+          "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]", "cfg_wstrb[3]"]
+reason = "word addressing and registers of at most 24 bits leave these AXI4-Lite bits unused"
+
+# ------------------------------------------------------------------
+# Faults of the own checks
+# ------------------------------------------------------------------
+
+[[fault]]
+patch   = "tests/faults/queue_count_no_reset.patch"
+command = "make xcheck"
+says    = "XCHECK FAIL"

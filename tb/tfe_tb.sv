@@ -1707,8 +1707,9 @@ module tfe_tb;
       end
     join
     wait_line(56);
+    // Every entry, because the 32-line window lands at its candidate's pointer
     write_reg(ADDR_SPEC_LANE, 32'd7);
-    for (int e = 0; e < 24; e++)
+    for (int e = 0; e < 240; e++)
       peek(ADDR_SPECTRUM + 12'(4 * e));
     axi_read(ADDR_SPECTRUM + 12'(4 * 250), a);
   endtask
