@@ -14,6 +14,11 @@ set_clock_uncertainty -hold  0.05 [get_clocks clk_test]
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# The tester holds both resets released while it shifts, and test mode
+# takes them past the synchronizers, so they are static here.
+set_case_analysis 1 [get_ports rst_core_n]
+set_case_analysis 1 [get_ports rst_cfg_n]
+
 source constraints/tfe_environment.sdc
 
 # ---------------- Scan ports

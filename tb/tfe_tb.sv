@@ -1681,6 +1681,7 @@ module tfe_tb;
     frame_plan[3]  = 1;
     frame_plan[13] = 1;
     frame_plan[23] = 1;
+    frame_plan[60] = 1;
     panel_start(0, 0);
 
     // 32-line windows at full scale in phase from the frame of line 23
@@ -1712,6 +1713,14 @@ module tfe_tb;
     for (int e = 0; e < 240; e++)
       peek(ADDR_SPECTRUM + 12'(4 * e));
     axi_read(ADDR_SPECTRUM + 12'(4 * 250), a);
+
+    // Windows of 10 lines from the frame of line 60, whose counts need bit 3
+    write_reg(ADDR_SENSE_LINES, 32'd9);
+    write_reg(ADDR_LISTEN_LINES, 32'd9);
+    wait_line(60 + 3 * 10 + 1);
+    write_reg(ADDR_SPEC_LANE, 32'd0);
+    for (int e = 0; e < 240; e++)
+      peek(ADDR_SPECTRUM + 12'(4 * e));
   endtask
 
   task automatic run_bist();
