@@ -15,9 +15,9 @@ that must show it. A row whose test does not pass yet says so in its last column
 
 The findings of the first review are given in the following table.
 
-====  ========  ==========================================================  ==========================================  ==========================================
+====  ========  ==========================================================  ==========================================  ==============================================
 id    severity  failing case                                                fix                                         covered by
-====  ========  ==========================================================  ==========================================  ==========================================
+====  ========  ==========================================================  ==========================================  ==============================================
 R1    serious   The bank select was loaded at the edge at which the macro   The read control is combinational from the  bench: every run compares each residual
                 latches the slot-0 read, so the first pair of every line    pin registers in cycle 1 and latched by     through the model, which reads the bank of
                 read the template of the line before.                       the macro at edge 2. A transport register,  every slot 0; RTL latency assertions;
@@ -66,7 +66,7 @@ R14   minor     Reset synchronizers on a scan chain could reset a domain    Test
                 in mid-shift.                                                                                           (not run yet)
 R15   minor     Five mixers do not divide 24 candidates into whole scans.   A round-robin base with a write pointer     model schedule test at every mixer count
                                                                             and a valid count per candidate.            from 1 to 6
-====  ========  ==========================================================  ==========================================  ==========================================
+====  ========  ==========================================================  ==========================================  ==============================================
 
 2. Second review
 ================
@@ -74,9 +74,9 @@ R15   minor     Five mixers do not divide 24 candidates into whole scans.   A ro
 The second review worked six further cases through the plan. Each held for the plan as it then stood, and each has
 been settled in the specification before the RTL was written. Their findings are given in the following table.
 
-====  ========  ==========================================================  ==========================================  ==========================================
+====  ========  ==========================================================  ==========================================  ==============================================
 id    severity  failing case                                                fix                                         covered by
-====  ========  ==========================================================  ==========================================  ==========================================
+====  ========  ==========================================================  ==========================================  ==============================================
 S1    serious   No port told the excitation source that the sense           exc_phase carries the sense phase four      bench ``+test=hop``: the panel is excited
                 frequency had hopped, so the panel stayed excited at the    cycles late and exc_hop marks a hop, so     from exc_phase, and exc_hop is checked at
                 old frequency and every touch was lost.                     the excitation follows at the same frame    the hop
@@ -97,21 +97,21 @@ S5    serious   An asynchronous reset assertion changed flops that feed     Rese
 S6    serious   A short line after priming left words of the other bank     Each bank is primed only by a line that     bench ``+test=linesync``: a short line
                 unwritten, which the next line read as valid templates.     reached position 511, and an unprimed bank  after priming, with invalid headers until
                                                                             reads as zero with the results invalid.     the bank is filled
-====  ========  ==========================================================  ==========================================  ==========================================
+====  ========  ==========================================================  ==========================================  ==============================================
 
 3. Findings of the testbench
 ============================
 
 The bench found the following weaknesses after the reviews. They are kept here with their state.
 
-====  ========  ==========================================================  ==========================================  ==========================================
+====  ========  ==========================================================  ==========================================  ==============================================
 id    severity  failing case                                                fix                                         covered by
-====  ========  ==========================================================  ==========================================  ==========================================
+====  ========  ==========================================================  ==========================================  ==============================================
 T1    serious   With one mixer per lane the block hopped during steady      A hop now needs a full history of 10        bench ``+test=hop``: 75 decisions on full
                 excitation at the first decision, when every candidate      entries for every usable candidate and for  histories in the steady phase, none hops
                 had one entry and the templates were still settling from    the one in use.
                 the priming line.
-T2    minor     Each score is the largest of 80 noisy entries, so a single  none yet. The margin or the scoring          open: with the steady phase made 400 lines
-                large entry sets it. With strong AFE noise and a margin     statistic must change, which is a change    longer the block and the model hopped once,
-                of 8, a steady phase can still hop after many decisions.    of the specification.                       about 380 lines after the history filled
-====  ========  ==========================================================  ==========================================  ==========================================
+T2    minor     Each score is the largest of 80 noisy entries, so a single  none yet. The margin or the scoring         open: with the steady phase 400 lines
+                large entry sets it. With strong AFE noise and a margin     statistic must change, which is a change    longer, the block and the model hopped
+                of 8, a steady phase can still hop after many decisions.    of the specification.                       once, 380 lines after the history filled
+====  ========  ==========================================================  ==========================================  ==============================================

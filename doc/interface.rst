@@ -32,33 +32,33 @@ netlist is built with the value given in the plan.
 The ports are listed in the following table. Every clk_core input is sampled at a rising edge of clk_core and every
 clk_core output changes only just after one.
 
-=================  =====  ======  ========  =======================================================
-port               dir    width   clock     function
-=================  =====  ======  ========  =======================================================
-clk_core           in     1                 main clock, 160 MHz
-clk_cfg            in     1                 register clock, 80 MHz, clk_core divided by two
-rst_core_n         in     1       async     reset of the clk_core domain, active low
-rst_cfg_n          in     1       async     reset of the clk_cfg domain, active low
-tcon_line          in     1       clk_core  line start from the display timing controller
-tcon_frame         in     1       clk_core  frame start, qualified by tcon_line
-smp_valid          in     1       clk_core  the eight samples of this cycle are valid
-smp_data           in     96      clk_core  lane l sample in bits 12l+11 to 12l
-res_valid          out    1       clk_core  result word valid
-res_ready          in     1       clk_core  touch processor accepts the word
-res_data           out    64      clk_core  result word (section 6)
-exc_phase          out    8       clk_core  sense oscillator phase for the excitation driver
-exc_hop            out    1       clk_core  one-cycle pulse, the sense frequency has changed
-cfg_aw*, cfg_w*    in/out         clk_cfg   AXI4-Lite write channels, 12-bit address, 32-bit data
-cfg_b*             in/out         clk_cfg   AXI4-Lite write response
-cfg_ar*, cfg_r*    in/out         clk_cfg   AXI4-Lite read channels
-bist_start         in     1       async     memory BIST start, rising edge
-bist_done          out    1       clk_core  memory BIST finished, held until the next start
-bist_fail          out    1       clk_core  memory BIST found an error, held until the next start
-test_mode          in     1       static    scan test mode, reset synchronizers bypassed
-scan_en            in     1       clk_test  scan shift enable
-scan_in            in     16      clk_test  scan chain inputs
-scan_out           out    16      clk_test  scan chain outputs
-=================  =====  ======  ========  =======================================================
+=================  ======  ======  ========  =======================================================
+port               dir     width   clock     function
+=================  ======  ======  ========  =======================================================
+clk_core           in      1                 main clock, 160 MHz
+clk_cfg            in      1                 register clock, 80 MHz, clk_core divided by two
+rst_core_n         in      1       async     reset of the clk_core domain, active low
+rst_cfg_n          in      1       async     reset of the clk_cfg domain, active low
+tcon_line          in      1       clk_core  line start from the display timing controller
+tcon_frame         in      1       clk_core  frame start, qualified by tcon_line
+smp_valid          in      1       clk_core  the eight samples of this cycle are valid
+smp_data           in      96      clk_core  lane l sample in bits 12l+11 to 12l
+res_valid          out     1       clk_core  result word valid
+res_ready          in      1       clk_core  touch processor accepts the word
+res_data           out     64      clk_core  result word (section 6)
+exc_phase          out     8       clk_core  sense oscillator phase for the excitation driver
+exc_hop            out     1       clk_core  one-cycle pulse, the sense frequency has changed
+cfg_aw*, cfg_w*    in/out          clk_cfg   AXI4-Lite write channels, 12-bit address, 32-bit data
+cfg_b*             in/out          clk_cfg   AXI4-Lite write response
+cfg_ar*, cfg_r*    in/out          clk_cfg   AXI4-Lite read channels
+bist_start         in      1       async     memory BIST start, rising edge
+bist_done          out     1       clk_core  memory BIST finished, held until the next start
+bist_fail          out     1       clk_core  memory BIST found an error, held until the next start
+test_mode          in      1       static    scan test mode, reset synchronizers bypassed
+scan_en            in      1       clk_test  scan shift enable
+scan_in            in      16      clk_test  scan chain inputs
+scan_out           out     16      clk_test  scan chain outputs
+=================  ======  ======  ========  =======================================================
 
 The AXI4-Lite ports are cfg_awvalid, cfg_awready, cfg_awaddr[11:0], cfg_wvalid, cfg_wready, cfg_wdata[31:0],
 cfg_wstrb[3:0], cfg_bvalid, cfg_bready, cfg_bresp[1:0], cfg_arvalid, cfg_arready, cfg_araddr[11:0], cfg_rvalid,

@@ -52,42 +52,29 @@ proc tree_buffer {cell name x y} {
     return $inst
 }
 
-# Tree from the loads up to a root buffer beside the net's driver
+# Tree from the loads up to one root buffer amid them. Its cells and
+# inner nets are kept from later repairs, which would otherwise string
+# them into chains again or buffer them against crosstalk. The wire from
+# the driver to the root is left to repair.
 proc build_tree {net name} {
     global tree_fanout tree_buffers tree_root_buffer
     set sinks {}
-    set driver_box {}
     foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
         set box [$iterm getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
-        if {[$iterm isOutputSignal]} {
-            set driver_box [list $x $y]
-        } else {
-            lappend sinks [list $iterm $x $y]
-        }
-    }
-    foreach bterm [$net getBTerms] {
-        set box [$bterm getBBox]
-        set driver_box [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+        lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
     }
     set loads [llength $sinks]
     set level 0
-    set buffers 0
+    set kept {}
     while {[llength $sinks] > 1} {
         set next {}
         set index 0
         set last [expr {[llength $sinks] <= $tree_fanout}]
         set cell [expr {$last ? $tree_root_buffer : [lindex $tree_buffers [expr {min($level, [llength $tree_buffers] - 1)}]]}]
         foreach cluster [expr {$last ? [list $sinks] : [cluster_sinks $sinks]}] {
-            if {$last} {
-                lassign $driver_box x y
-            } else {
-                set x [tcl::mathop::+ {*}[lmap sink $cluster { lindex $sink 1 }]]
-                set y [tcl::mathop::+ {*}[lmap sink $cluster { lindex $sink 2 }]]
-                set x [expr {$x / [llength $cluster]}]
-                set y [expr {$y / [llength $cluster]}]
-            }
+            set x [expr {[tcl::mathop::+ {*}[lmap sink $cluster { lindex $sink 1 }]] / [llength $cluster]}]
+            set y [expr {[tcl::mathop::+ {*}[lmap sink $cluster { lindex $sink 2 }]] / [llength $cluster]}]
             set inst [tree_buffer $cell ${name}_${level}_${index} $x $y]
             set output [[$inst findITerm X] getNet]
             foreach sink $cluster {
@@ -96,14 +83,16 @@ proc build_tree {net name} {
                 $iterm connect $output
             }
             lappend next [list [$inst findITerm A] $x $y]
+            lappend kept [$inst getName]
             incr index
-            incr buffers
         }
         set sinks $next
         incr level
     }
     [lindex $sinks 0 0] connect $net
-    puts "Tree: [$net getName] to $loads loads through $buffers buffers on $level levels"
+    set_dont_touch [get_cells $kept]
+    set_dont_touch [get_nets [lmap cell $kept { string cat $cell _net }]]
+    puts "Tree: [$net getName] to $loads loads through [llength $kept] buffers on $level levels"
 }
 
 # Output of a reset synchronizer, behind its test bypass
