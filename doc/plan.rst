@@ -223,3 +223,12 @@ edge, or about 410 um of TopMetal1 width a rail. The first power run replaces th
 The virus drives every lane in sense and listen at once, with full-scale samples whose sign flips with every sample
 and with every line, so that the learner cannot remove them, every clock gate open and the egress drained. Its power
 must be at least 1.4 times that of the sustained workload, both on the final netlist with the same parasitics.
+
+8. Size
+=======
+
+The number of listen mixers per lane sets the area. The first synthesis at the planned four mixers gave 164,727
+cells, and each mixer per lane adds about 18,000 cells over the eight lanes. One mixer gives 109,161 cells, the count
+nearest the planned 100,000, so LISTEN_MIXERS is 1 in the delivered netlist, and a full scan of the 24 candidates
+takes 24 listen windows. With the flow's rule that keeps every register, the netlist holds 110,472 cells and 1.83 mm2
+of cells, and 2.16 mm2 after the scan swap, which sets the core to 2760.48 x 1901.34 um.
