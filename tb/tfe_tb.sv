@@ -1714,9 +1714,11 @@ module tfe_tb;
       peek(ADDR_SPECTRUM + 12'(4 * e));
     axi_read(ADDR_SPECTRUM + 12'(4 * 250), a);
 
-    // Windows of 10 lines from the frame of line 60, whose counts need bit 3
+    // Windows of 10 lines from the frame of line 60, whose counts need bit 3.
+    // Broadband noise gives every candidate a power that the entries show.
     write_reg(ADDR_SENSE_LINES, 32'd9);
     write_reg(ADDR_LISTEN_LINES, 32'd9);
+    random_span = 600;
     wait_line(60 + 3 * 10 + 1);
     write_reg(ADDR_SPEC_LANE, 32'd0);
     for (int e = 0; e < 240; e++)
