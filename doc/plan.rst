@@ -34,7 +34,8 @@ tfe_listen_mixer        8 x LISTEN_MIXERS                residual times one cand
 tfe_nco                 1 + LISTEN_MIXERS                24-bit phase, sine and cosine table
 tfe_spectrum_store      4, one per lane pair             power of each window, history in one macro
 tfe_hop_controller      1                                schedule, history pointers, ranking pass, hop
-tfe_egress              1                                16-word queue and output register at the south pins
+tfe_egress              1                                lane selection with its transport register, 16-word
+                                                         queue and output register at the south pins
 tfe_regs                1                                AXI4-Lite slave on clk_cfg, shadows on clk_core
 tfe_mbist               1                                March C- sequencer, with a compare collar in each
                                                          SRAM wrapper

@@ -61,6 +61,38 @@ module tfe_egress
   end
 
   // ================================================================
+  // Transport stage
+  // ================================================================
+
+  // The lanes stand up to 2.6 mm from the queue, so the selection is
+  // registered before admission. Every rule below applies one cycle later
+  // to every lane alike, which keeps the order and the drop counts.
+  logic        hdr_any_q;
+  logic        word_any_q;
+  logic [55:0] hdr_selected_q;
+  logic [63:0] word_selected_q;
+  logic [3:0]  hdr_count_q;
+  logic [3:0]  word_count_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hdr_any_q       <= 1'b0;
+      word_any_q      <= 1'b0;
+      hdr_selected_q  <= '0;
+      word_selected_q <= '0;
+      hdr_count_q     <= '0;
+      word_count_q    <= '0;
+    end else begin
+      hdr_any_q       <= hdr_any;
+      word_any_q      <= word_any;
+      hdr_selected_q  <= hdr_selected;
+      word_selected_q <= word_selected;
+      hdr_count_q     <= hdr_count;
+      word_count_q    <= word_count;
+    end
+  end
+
+  // ================================================================
   // Admission
   // ================================================================
 
@@ -79,13 +111,13 @@ module tfe_egress
 
   // Space is judged by the occupancy at the start of the cycle. With one
   // place left the header is kept and the word dropped.
-  assign hdr_in      = hdr_any & (count_q < 5'(DEPTH));
-  assign word_in     = word_any & (count_q < (hdr_in ? 5'(DEPTH - 1) : 5'(DEPTH)));
-  assign drops       = 5'(hdr_count) + 5'(word_count) - 5'(hdr_in) - 5'(word_in);
+  assign hdr_in      = hdr_any_q & (count_q < 5'(DEPTH));
+  assign word_in     = word_any_q & (count_q < (hdr_in ? 5'(DEPTH - 1) : 5'(DEPTH)));
+  assign drops       = 5'(hdr_count_q) + 5'(word_count_q) - 5'(hdr_in) - 5'(word_in);
   assign word_ptr    = write_ptr_q + 4'(hdr_in);
   assign write_ptr_d = write_ptr_q + 4'(hdr_in) + 4'(word_in);
 
-  assign hdr_word = {hdr_selected[55:39], drop_count_q, hdr_selected[38:0]};
+  assign hdr_word = {hdr_selected_q[55:39], drop_count_q, hdr_selected_q[38:0]};
 
   // ================================================================
   // Queue entries
@@ -124,7 +156,7 @@ module tfe_egress
       end else if (hdr_in && (write_ptr_q == 4'(i))) begin
         value_q <= hdr_word;
       end else if (word_in && (word_ptr == 4'(i))) begin
-        value_q <= word_selected;
+        value_q <= word_selected_q;
       end
     end
 
