@@ -8,7 +8,7 @@ include tools/tools.mk
 DESIGN        ?= tfe
 TOP           ?= tfe_top
 LISTEN_MIXERS ?= 1
-THREADS       ?= 4
+THREADS       ?= 8
 BUILD         ?= build/$(DESIGN)
 RTL_FILES     ?= $(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
 ECO           ?=
@@ -110,9 +110,11 @@ $(BUILD)/final.odb: $(STAMPS)/final.sum
 $(BUILD)/final.gds: $(STAMPS)/gds.sum
 	$(PYTHON_EXE) flow/gds_merge.py > $(BUILD)/logs/gds.log 2>&1 || { cat $(BUILD)/logs/gds.log; exit 1; }
 
-# Each stage writes its DEF beside its database.
+# Each stage writes its DEF beside its database, and the last one also
+# the netlist and the extraction.
 $(BUILD)/%.def: $(BUILD)/%.odb ;
-.PRECIOUS: $(BUILD)/%.def
+$(BUILD)/final.v $(BUILD)/final.spef: $(BUILD)/final.odb ;
+.PRECIOUS: $(BUILD)/%.def $(BUILD)/final.v $(BUILD)/final.spef
 
 # ---------------- Hand-off views
 # Netlist, LEF and SPEF come first, then the constraints of each mode and

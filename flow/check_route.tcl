@@ -69,7 +69,13 @@ foreach net [[ord::get_db_block] getNets] {
 judge flow_route_unrouted [expr {$unrouted > 0}] "$unrouted signal nets without wires"
 
 # ---------------- Slack on extracted wires
+# The extraction is read back for each corner, as the timer would
+# otherwise annotate the first corner alone and time hold on estimates.
 extract_parasitics -ext_model_file $rcx_rules
+write_spef $build/reports/check_route.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $build/reports/check_route.spef
+}
 set setup [sta::worst_slack_cmd max]
 set hold  [sta::worst_slack_cmd min]
 judge flow_route_setup_slack [expr {$setup < 0.0}] [format "worst setup slack %.3f ns" [sta::time_sta_ui $setup]]

@@ -7,6 +7,7 @@ load_stage place
 set_dont_use $layout_dont_use
 set db    [ord::get_db]
 set block [ord::get_db_block]
+set unit  [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # ---------------- Regions
 # The fences have held the placement. The tree builder and the repairs
@@ -144,7 +145,7 @@ foreach inst $macros {
     set buffer [odb::dbInst_create $block [$db findMaster $macro_clock_buffer] clk_macro_$index]
     set net [odb::dbNet_create $block clk_macro_net_$index]
     $net setSigType CLOCK
-    $buffer setLocation [expr {round($x * [[ord::get_db_tech] getDbUnitsPerMicron])}] [expr {round($y * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+    $buffer setLocation [expr {round($x * $unit)}] [expr {round($y * $unit)}]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect [lindex $node 0]
     [$buffer findITerm X] connect $net

@@ -20,3 +20,7 @@ foreach corner {slow fast} {
 }
 report_stage final
 save_stage final
+
+# Netlist of the final layout for the own gate-level checks, without the
+# fill cells, which carry no logic
+write_verilog -remove_cells $fill_cells $build/final.v

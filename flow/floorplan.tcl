@@ -176,6 +176,7 @@ set rows {}
 foreach {region cells room density} [region_table $planned [plan_boxes]] {
     dict set rows $region [list $cells $room]
 }
+# The deepest split, down to the lower banks, gives each channel's width.
 set deepest [plan_boxes {0 0 1 0 2 0 3 0}]
 set split {}
 for {set pair 0} {$pair < 4} {incr pair} {

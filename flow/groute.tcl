@@ -15,12 +15,14 @@ foreach {layer adjustment} $layer_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
-global_route -congestion_report_file $build/reports/congestion.rpt -verbose
+# More rounds than the default, without the early end, clear the last
+# tracks of overflow that the first rounds leave.
+global_route -congestion_iterations $route_iterations -critical_nets_percentage 0 -congestion_report_file $build/reports/congestion.rpt -verbose
 
 # ---------------- Repair on the routed estimate
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -7,14 +7,14 @@ load_stage floorplan
 set_dont_use $layout_dont_use
 
 # ---------------- First placement
-global_placement -density $place_density -pad_left $place_pad -pad_right $place_pad
+global_placement -routability_driven -density $place_density -pad_left $place_pad -pad_right $place_pad
 
 # ---------------- Scan chains
 source flow/scan.tcl
 scan_stitch
 
 # ---------------- Placement with the chains
-global_placement -incremental -density $place_density -pad_left $place_pad -pad_right $place_pad
+global_placement -incremental -routability_driven -density $place_density -pad_left $place_pad -pad_right $place_pad
 
 # ------------------------------------------------------------------
 # Reset and scan enable trees
@@ -117,11 +117,23 @@ build_tree [reset_net u_rst_cfg] cfg_reset_tree
 build_tree [[$block findBTerm $scan_enable] getNet] scan_enable_tree
 
 # ---------------- Electrical repair
+# Every port gets a buffer at its pin, which the integration expects of a
+# digital block. The scan enable's port drives its tree's root buffer.
 estimate_parasitics -placement
+buffer_ports -inputs -outputs
 repair_tie_fanout sg13g2_tielo/L_LO
 repair_tie_fanout sg13g2_tiehi/L_HI
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin -buffer_gain $buffer_gain
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length -buffer_gain $buffer_gain
 set_placement_padding -global -left $place_pad -right $place_pad
+join_regions
+detailed_placement
+
+# ---------------- Timing repair on ideal clocks
+# The slew repair strings small buffers along the long nets, which leaves
+# the tree stage to start far from its target. A first repair here brings
+# the paths near it while the clocks are still ideal.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 join_regions
 detailed_placement
 check_placement

@@ -99,17 +99,17 @@ set sync_first_stage   {(sync|reset|rst).*stage_q\\?\[0\\?\]}
 set place_density      0.65
 set place_pad          1
 set buffer_gain        4.0
+set layout_dont_use {
+    sg13g2_IOPad* sg13g2_sighold
+    sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2
+    sg13g2_dlh* sg13g2_dll* sg13g2_ebufn* sg13g2_einvn*
+}
 
 # Buffer trees of the resets and the scan enable, by level from the
 # leaves. Levels above the last cell named take that cell.
 set tree_fanout        8
 set tree_buffers       {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set tree_root_buffer   sg13g2_buf_16
-set layout_dont_use {
-    sg13g2_IOPad* sg13g2_sighold
-    sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2
-    sg13g2_dlh* sg13g2_dll* sg13g2_ebufn* sg13g2_einvn*
-}
 
 # ---------------- Clock tree
 set cts_buffers        {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
@@ -120,19 +120,26 @@ set cfg_delay_cells    {sg13g2_dlygate4sd3_1 sg13g2_buf_2}
 set cfg_delay_limit    16
 
 # ---------------- Repair
-set setup_margin       0.0
+# Sign-off takes the slow corner at 1.12 times the extracted capacitance,
+# which estimates and the flow's extraction leave out, so setup repair
+# aims above zero.
+set setup_margin       0.2
 set hold_margin        0.1
 set slew_margin        20
 set cap_margin         20
+set max_wire_length    500
 
 # ---------------- Routing
 set signal_layers      Metal2-Metal5
 set clock_layers       Metal2-Metal5
 set top_signal_layer   Metal5
+set route_iterations   100
+# Metal3 keeps more of its tracks, because the south strip carries the
+# east-west buses of the gather and the result queue on it.
 set layer_adjustment {
-    Metal2  0.65
-    Metal3  0.5
-    Metal4  0.15
+    Metal2  0.55
+    Metal3  0.3
+    Metal4  0.1
     Metal5  0.15
 }
 
