@@ -108,12 +108,6 @@ from   = ["rst_core_n", "rst_cfg_n"]
 modes  = ["func", "bist"]
 reason = "asserted at any time and released through each domain's two-stage reset synchronizer"
 
-[[crossing]]
-scheme = "other"
-from   = ["rst_core_n", "rst_cfg_n"]
-modes  = ["shift"]
-reason = "test mode bypasses the reset synchronizers, and the tester holds both resets released while it shifts"
-
 # ------------------------------------------------------------------
 # Structure
 # ------------------------------------------------------------------
