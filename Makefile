@@ -69,7 +69,7 @@ $(eval $(call content_stamp,groute,$(BUILD)/cts.odb flow/groute.tcl $(FLOW_COMMO
 $(eval $(call content_stamp,route,$(BUILD)/groute.odb flow/droute.tcl $(FLOW_COMMON),THREADS=$(THREADS)))
 $(eval $(call content_stamp,final,$(BUILD)/route.odb flow/fill.tcl $(FLOW_COMMON),THREADS=$(THREADS)))
 $(eval $(call content_stamp,gds,$(BUILD)/final.def flow/gds_merge.py,$(FLOW_GDS)))
-$(eval $(call content_stamp,views,$(BUILD)/final.odb flow/views.tcl constraints/tfe_pins.txt $(FLOW_COMMON),THREADS=$(THREADS)))
+$(eval $(call content_stamp,views,$(BUILD)/final.odb flow/views.tcl constraints/tfe_pins.txt $(FLOW_COMMON),$(FLOW_SLOW_LIBS) $(FLOW_TYP_LIBS) $(FLOW_FAST_LIBS)))
 
 # ------------------------------------------------------------------
 # Stages
@@ -118,7 +118,8 @@ $(BUILD)/final.v $(BUILD)/final.spef: $(BUILD)/final.odb ;
 
 # ---------------- Hand-off views
 # Netlist, LEF and SPEF come first, then the constraints of each mode and
-# the Liberty view of each corner, every one in a session of its own.
+# the Liberty view of each corner, every one in a session of its own. The
+# Liberty views are timed with the functional mode's constraints.
 $(BUILD)/views/tfe_top.gds: $(STAMPS)/views.sum $(BUILD)/final.gds
 	FLOW_VIEW=abstract $(call pnr_stage,views,views_abstract)
 	for mode in func shift bist; do \

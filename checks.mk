@@ -35,6 +35,110 @@ check-route: $(BUILD)/route.odb
 	$(call pnr_stage,check_route)
 	@grep "^Check" $(BUILD)/logs/check_route.log
 
-# ---------------- Landing checks
+# ---------------- Scan shift and memory BIST on the final netlist
+# Both run the routed netlist with the kit's cell and SRAM models, from
+# unknown flops. The chain lengths come from the layout's scan report.
+NETLIST      ?= $(BUILD)/final.v
+SCAN_REPORT  ?= $(BUILD)/reports/scan_chains.txt
+GATE_SIM     ?= $(BUILD)/gate_sim
+CUT_CHAIN    ?= 5
+SCAN_FILES    = +incdir+$(GATE_SIM) $(SIM_MODELS)
+
+.PHONY: scan-shift scan-shift-fault bist-gate
+
+scan-shift: $(NETLIST)
+	@mkdir -p $(GATE_SIM)
+	$(PYTHON_EXE) scripts/scan_chains.py include $(SCAN_REPORT) $(GATE_SIM)/scan_chains.svh
+	$(call netlist_sim,scan_shift_tb,$(SCAN_FILES) $(NETLIST) tests/scan_shift_tb.sv,$(GATE_SIM)/scan_shift.log) \
+	    || { tail -n 30 $(GATE_SIM)/scan_shift.log; exit 1; }
+	@! grep -q "SCAN FAIL" $(GATE_SIM)/scan_shift.log && grep "SCAN PASS" $(GATE_SIM)/scan_shift.log
+
+# A copy of the netlist with one chain cut must fail, on that chain alone.
+scan-shift-fault: $(NETLIST)
+	@mkdir -p $(GATE_SIM)
+	$(PYTHON_EXE) scripts/scan_chains.py include $(SCAN_REPORT) $(GATE_SIM)/scan_chains.svh
+	$(PYTHON_EXE) scripts/scan_chains.py cut $(SCAN_REPORT) $(NETLIST) $(CUT_CHAIN) $(GATE_SIM)/scan_cut.v
+	@if $(call netlist_sim,scan_shift_tb,$(SCAN_FILES) $(GATE_SIM)/scan_cut.v tests/scan_shift_tb.sv,$(GATE_SIM)/scan_cut.log); then \
+	    echo "scan-shift-fault: the run with chain $(CUT_CHAIN) cut passed"; exit 1; fi
+	@test "$$(grep -c '^SCAN FAIL chain' $(GATE_SIM)/scan_cut.log)" = 1 \
+	    && grep -q "^SCAN FAIL chain $(CUT_CHAIN):" $(GATE_SIM)/scan_cut.log \
+	    || { echo "scan-shift-fault: chain $(CUT_CHAIN) was cut, but the run did not fail on it alone"; \
+	         tail -n 30 $(GATE_SIM)/scan_cut.log; exit 1; }
+	@grep "SCAN FAIL" $(GATE_SIM)/scan_cut.log
+
+bist-gate: $(NETLIST)
+	@mkdir -p $(GATE_SIM)
+	$(call netlist_sim,bist_gate_tb,$(SIM_MODELS) $(NETLIST) tests/bist_gate_tb.sv,$(GATE_SIM)/bist.log) \
+	    || { tail -n 30 $(GATE_SIM)/bist.log; exit 1; }
+	@! grep -q "BIST FAIL" $(GATE_SIM)/bist.log && grep "BIST PASS" $(GATE_SIM)/bist.log
+
+# ------------------------------------------------------------------
+# Routed layout and its clock trees
+# ------------------------------------------------------------------
+
+# The checks read the layout as it stands and never start a stage, so a
+# missing file is one of their failures. Bounds may be tightened from the
+# command line, such as FLOW_CHECK_FANOUT=6.
+LAYOUT_DEF  ?= $(BUILD)/final.def
+LAYOUT_SPEF ?= $(BUILD)/final.spef
+
+# $(call layout_check,SCRIPT,LOG,SETTINGS) runs a check in the open
+# OpenROAD with the settings in its environment, and prints its verdicts
+# whether it passes or not.
+layout_check = ( $(3) $(OPENROAD) -no_splash -exit -threads $(THREADS) -log $(2) $(1) > /dev/null 2>&1; \
+                 status=$$?; grep -E "^(Check|Clock|Layout)" $(2) || tail -n 20 $(2); exit $$status )
+
+.PHONY: check-layout check-clocks
+
+check-layout:
+	@mkdir -p $(BUILD)/logs
+	@$(call layout_check,flow/check_layout.tcl,$(BUILD)/logs/check_layout.log,FLOW_CHECK_DEF=$(LAYOUT_DEF))
+
+# One corner is loaded in each session.
+check-clocks:
+	@mkdir -p $(BUILD)/logs
+	@status=0; for corner in slow fast; do \
+	    $(call layout_check,flow/check_clocks.tcl,$(BUILD)/logs/check_clocks_$$corner.log,FLOW_CHECK_CORNER=$$corner \
+	        FLOW_CHECK_DEF=$(LAYOUT_DEF) FLOW_CHECK_SPEF=$(LAYOUT_SPEF)) || status=1; \
+	done; exit $$status
+
+# ------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------
+
+# The check reads the views as they stand and never starts a stage. It
+# prints its verdicts whether it passes or not.
+VIEWS_DIR ?= $(BUILD)/views
+VIEWS_DEF ?= $(BUILD)/final.def
+
+.PHONY: check-views
+
+check-views:
+	@mkdir -p $(BUILD)/logs
+	@$(PYTHON_EXE) scripts/check_views.py --views $(VIEWS_DIR) --def $(VIEWS_DEF) --pins constraints/tfe_pins.txt \
+	    --threads $(THREADS) > $(BUILD)/logs/check_views.log 2>&1; \
+	    status=$$?; grep -E "^(Check|Views)" $(BUILD)/logs/check_views.log || tail -n 20 $(BUILD)/logs/check_views.log; exit $$status
+
+# ------------------------------------------------------------------
+# Equivalence of the final netlist with the RTL
+# ------------------------------------------------------------------
+
+# The proof holds the scan enable low, the functional mode, and leaves
+# out the scan outputs, which the RTL ties low. It reads the netlist as
+# it stands and never starts a stage. Any result but a full proof fails.
+NETLIST      ?= $(BUILD)/final.v
+EQUIV_STAGES ?= $(BUILD)/synth_stages
+EQUIV_DIR    ?= $(BUILD)/equivalence
+
+.PHONY: equivalence
+
+equivalence:
+	@test -f $(NETLIST) || { echo "equivalence: no netlist $(NETLIST)"; exit 1; }
+	@$(call equivalence_check,$(NETLIST),$(EQUIV_STAGES),$(EQUIV_DIR),$(THREADS))
+
+# ------------------------------------------------------------------
+# Landing checks
+# ------------------------------------------------------------------
+
 ci:
 	THREADS=$(THREADS) scripts/ci.sh

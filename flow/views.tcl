@@ -8,35 +8,49 @@ set views $build/views
 file mkdir $views
 lassign [split $::env(FLOW_VIEW) :] kind name
 
+# The timing models are written from the functional constraints without
+# the port drivers. The integration supplies its own, and the written
+# drivers name the slow library whatever the corner.
+set model_sdc $build/views_model.sdc
+
 switch $kind {
     abstract {
-        load_stage final
-        write_verilog $views/tfe_top.v
+        read_lef $tech_lef
+        read_lef $cell_lef
+        foreach lef $macro_lefs {
+            read_lef $lef
+        }
+        read_db $build/final.odb
+
+        write_verilog -remove_cells $fill_cells $views/tfe_top.v
         write_abstract_lef -bloat_occupied_layers $views/tfe_top.lef
-        extract_parasitics -ext_model_file $rcx_rules
-        write_spef $views/tfe_top.spef
+        file copy -force $build/final.spef $views/tfe_top.spef
     }
     mode {
+        # The port budgets count from the registers' mean clock arrival,
+        # which is taken from the extracted wires.
         read_views
         read_db $build/final.odb
+        foreach corner {slow fast} {
+            read_spef -corner $corner $build/final.spef
+        }
+
         read_sdc constraints/tfe_$name.sdc
         set_propagated_clock [all_clocks]
         write_sdc $views/tfe_$name.sdc
 
-        # The timing views are written from the functional constraints
-        # without the port drivers, which the integration supplies.
         if {$name eq "func"} {
             set file [open $views/tfe_func.sdc]
             set lines [split [read $file] \n]
             close $file
-            set file [open $views/tfe_abstract.sdc w]
+            set file [open $model_sdc w]
             puts $file [join [lsearch -all -inline -not -glob $lines set_driving_cell*] \n]
             close $file
         }
     }
     corner {
-        # One corner a session: with several loaded, every view takes the
-        # slow corner's clock-to-output.
+        # One corner a session: with several loaded, every model takes the
+        # slow corner's minimum clock period, whichever corner it is for.
         read_lef $tech_lef
         read_lef $cell_lef
         foreach lef $macro_lefs {
@@ -46,8 +60,12 @@ switch $kind {
             read_liberty $lib
         }
         read_db $build/final.odb
-        read_sdc $views/tfe_abstract.sdc
-        read_spef $views/tfe_top.spef
+        read_sdc $model_sdc
+        read_spef $build/final.spef
+
         write_timing_model -library_name tfe_top_$name -cell_name tfe_top $views/tfe_top_$name.lib
+    }
+    default {
+        error "Views: unknown view $::env(FLOW_VIEW)"
     }
 }
