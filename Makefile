@@ -146,8 +146,13 @@ check-floorplan: $(BUILD)/place.def
 	FLOW_CHECK_DEF=$< $(call open_session,flow/check_floorplan.tcl,$(BUILD)/logs/check_floorplan.log)
 	@grep "^Check" $(BUILD)/logs/check_floorplan.log
 
-signoff: $(BUILD)/final.gds
-	signoff run signoff/tfe.toml -j $(THREADS)
+# The sign-off command first, then the own checks of what it does not
+# measure. Both run to the end, and either one's failure fails the target.
+signoff: $(BUILD)/final.gds $(BUILD)/final.v
+	@status=0; \
+	signoff run signoff/tfe.toml -j $(THREADS) --out $(BUILD)/signoff || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
 # ---------------- Changes and files
 # make eco ECO=eco/NAME.tcl runs that edit script on the final database.

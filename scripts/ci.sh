@@ -46,10 +46,20 @@ step reset-xcheck make xcheck THREADS="$THREADS"
 step model-schedule make model-schedule THREADS="$THREADS"
 
 # ---------------- Flow at full size
-step flow make route THREADS="$THREADS"
+step flow make finish THREADS="$THREADS"
 step flow-slack make check-route THREADS="$THREADS"
 step check-floorplan make check-floorplan THREADS="$THREADS"
 step sign-off-early make early THREADS="$THREADS"
+
+# ---------------- Final netlist, layout and views
+step equivalence make equivalence THREADS="$THREADS"
+step scan-shift make scan-shift THREADS="$THREADS"
+step scan-shift-fault make scan-shift-fault THREADS="$THREADS"
+step bist-gate make bist-gate THREADS="$THREADS"
+step check-layout make check-layout THREADS="$THREADS"
+step check-clocks make check-clocks THREADS="$THREADS"
+step views make views THREADS="$THREADS"
+step check-views make check-views THREADS="$THREADS"
 
 echo
 for name in "${failures[@]}"; do
