@@ -66,7 +66,8 @@
       "+test=windows",
       "+test=bist",
       "+test=egress",
-      "+test=axi"
+      "+test=axi",
+      "+test=difference"
     ]
   },
   "spec": "doc/interface.rst",

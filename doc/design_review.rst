@@ -6,9 +6,9 @@
 Deyang-TFE plan review
 ==========================
 
-The plan was reviewed twice by engineers who had no part in it and who worked concrete cases through it. Each row
-below is a fault that a case showed, with the fix that the plan and the specification now carry and the test or run
-that must show it. A row whose test does not pass yet says so in its last column, and stays open until it does.
+Two reviews of the plan worked concrete cases through it. Each row below is a fault that a case showed, with the
+fix that the plan and the specification now carry and the test or run that must show it. A row whose test does not
+pass yet says so in its last column, and stays open until it does.
 
 1. First review
 ===============
@@ -47,23 +47,26 @@ R8    serious   Unbounded windows let the 32-bit and 36-bit sums wrap.      Wind
                                                                             are sized for 32 lines at full scale.       full scale and in phase
 R9    serious   BIST entry broke the macros' rule of no access around a     The sequencer keeps every enable low for    bench ``+test=bist`` from the register and
                 change of the BIST enable, and the learner read the March   one cycle on each side of each change,      the pin in mid-traffic; gate-level run with
-                background as templates.                                    results are suppressed, and BIST clears     a forced bit error (not run yet)
+                background as templates.                                    results are suppressed, and BIST clears     a forced bit error in each macro kind
+                                                                                                                        (``make bist-gate``, passes on run r04)
                                                                             the primed flags.
-R10   serious   The macros start unknown, so templates, results and the     Per-bank primed flags, cleared by reset     four-state reset simulation (not run yet);
-                hop choice stayed unknown.                                  and BIST. An unprimed bank reads as zero.   gate-level runs from random and all-ones
-                                                                            No hop until every candidate has an entry.  starts (not run yet)
+R10   serious   The macros start unknown, so templates, results and the     Per-bank primed flags, cleared by reset     four-state reset simulation (``make
+                hop choice stayed unknown.                                  and BIST. An unprimed bank reads as zero.   xcheck``); sign-off gatesim from three
+                                                                            No hop until every candidate has an entry.  random starts and all ones (run r04)
 R11   serious   An asynchronous reset of one domain changed its flops in    Both edges of each reset are synchronized,  bench ``+test=resets``: each reset alone
                 the middle of the other domain's cycle.                     so all flops change at a clock edge. Each   and together at its minimum length, at
                                                                             port refuses transfers only while its own   each cycle of a transfer between the
                                                                             domain is in reset, and core resources      clocks, and an access in the first cycle
                                                                             answer SLVERR during a core reset.          after each reset
-R12   minor     The early macro clock was bounded by the wrong margin.      The offset is bounded by the macros' input  sign-off slack at both corners (not run
-                                                                            setup and the fast-corner hold of their     yet)
+R12   minor     The early macro clock was bounded by the wrong margin.      The offset is bounded by the macros' input  sign-off slack at all corners with the
+                                                                            setup and the fast-corner hold of their     macros 0.41 to 0.60 ns ahead at the slow
+                                                                                                                        corner, met (run r04)
                                                                             capture flops.
-R13   minor     bist_done and bist_fail were timed on the test clock,       They are timed on clk_core.                 ``signoff run --early``
-                which runs only in shift mode.
+R13   minor     bist_done and bist_fail were timed on the test clock,       They are timed on clk_core.                 ``signoff run --early``; bist-mode slack
+                which runs only in shift mode.                                                                          of sign-off, met (run r04)
 R14   minor     Reset synchronizers on a scan chain could reset a domain    Test mode bypasses the synchronizers.       scan shift simulation through every chain
-                in mid-shift.                                                                                           (not run yet)
+                in mid-shift.                                                                                           in test mode (``make scan-shift``,
+                                                                                                                        passes on run r04)
 R15   minor     Five mixers do not divide 24 candidates into whole scans.   A round-robin base with a write pointer     model schedule test at every mixer count
                                                                             and a valid count per candidate.            from 1 to 6
 ====  ========  ==========================================================  ==========================================  ==============================================

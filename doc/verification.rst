@@ -42,6 +42,8 @@ noise tone             a tone at a candidate's step, with a small offset where a
 AFE noise              uniform random noise
 slot-0 pattern         a value at slot 0 whose sign changes from line to line
 virus                  full scale with the sign of (-1)^(position + line)
+burst                  n samples of value d at the start of one line, n and d chosen per lane
+level                  full scale, opposite in even and odd lanes, with its sign turned at chosen lines
 =====================  ===========================================================================================
 
 The excitation follows ``exc_phase`` as the DUT drives it, so that it stays coherent across a hop without the bench
@@ -162,7 +164,8 @@ hop         several frames of steady excitation without a noise tone and no hop,
             just outside the excluded band, and the only hop goes to that one.
 windows     a frame of 10 lines with 3-line windows, which leaves 1-line windows, with a read of a whole spectrum
             store after them. Then 32-line windows at full scale in phase with the sense oscillator, with the
-            largest sum printed against 2^31.
+            largest sum printed against 2^31. Then 10-line windows, whose listen counts need bit 3, with broadband
+            noise and a read of a whole store.
 bist        BIST from BIST_CTRL in mid-traffic, with STATUS, SPECTRUM (SLVERR) and a second start during it. BIST
             from ``bist_start``, and both started together, which runs once. Suppressed windows, relearned
             templates, invalid headers and zeroed stores afterwards.
@@ -172,7 +175,14 @@ axi         address bits 1 and 0 ignored, byte strobes, writes to read-only regi
             addresses, SPECTRUM entries 240 and on, address and data apart, a read at the edge at which a write to the
             same register takes effect, SPECTRUM reads during the listen writes and the ranking pass, SENSE_LINES
             writes on both sides of the shadow load at four frame starts of both clk_cfg phases, and SLVERR from
-            clk_core resources during a core reset
+            clk_core resources during a core reset. A second write presented while the first response is held by
+            cfg_bready, reads held by cfg_rready, SPECTRUM writes, and SPECTRUM reads at every clk_cfg edge of the
+            first 128 cycles of a line in two stores and at both phases of the line start, which meet the history
+            write.
+difference  the entry of the candidate in use with the sense phase stopped at a quarter turn. A burst in the second
+            window of candidate 0 puts Q - Q' on, 16 below or just above a multiple of 2^16 in each lane. After a
+            core reset, full-scale residuals of opposite signs in two 32-line windows of candidate 0 saturate
+            Q - Q' in both directions.
 ==========  ==========================================================================================================
 
 4. Throughput figure
@@ -219,7 +229,47 @@ score(in use) stays below 0.8 x 2^HOP_MARGIN x score(best) with one mixer and be
 steady phase 400 lines longer hops once with one mixer, so the stimulus must be checked again if the mixer count or
 the run's length changes.
 
-7. Running
+7. Mutants and coverage
+=======================
+
+The sign-off command's mutants check draws 30 mutants over all modules and 20 in control logic. On the bench of this
+document 29 of 30 and 19 of 20 are caught. The windows run's 10-line windows catch the listen-count mutant, the
+difference run catches the mutants of the mixer sums and of the in-use power, and the axi run catches those of the
+write-response path and of the spectrum store's read arbitration.
+
+Two mutants survive, and neither can change a port. The first compares the schedule base of the current window with
+26 in place of 24 in the candidate wrap. With one listen mixer the mixer index is 0, and the base is 0 after core
+reset and is only ever loaded with its own wrapped successor, which lies from 0 to 23. The compare is false with
+either constant in every state the design can reach, so no candidate, entry or output changes. The mutant is
+equivalent at LISTEN_MIXERS = 1, and not at mixer counts where the base plus the mixer index reaches 24 or 25. The
+second removes the reset of the flag in a spectrum store that opens the clock gate of the read output register for
+the cycle after a macro read. The flag is loaded in every clk_core cycle from the read enables of the AXI4-Lite window
+and of the ranking pass, whose flops are reset, and outside test mode the reset synchronizer holds the core in reset
+across several clock edges (Deyang-TFE interface specification, section 3.2), so the flag is 0 after the first edge in
+reset, as it would be with its reset. Only in test mode, where the reset pin reaches the flops directly, can a reset
+between two edges leave it set. The output register then loads the larger half of the read capture register once, and
+both of its users load it again before they use it, so nothing reaches a port. These two arguments were reasoned from
+the RTL and not proved by a tool.
+
+``make coverage`` builds the bench with Verilator's line coverage, which also counts both arms of every branch, runs
+every run of design.json, and requires 90% of the lines and of the branches of ``rtl/*.sv``. It reaches 99.6% of the
+lines and 99.1% of the branches. What no run reaches is the BIST compare failing in the SRAM wrappers (the gate-level
+BIST check forces it on the final netlist), the test-mode arm of the reset synchronizer (the scan shift check), code
+that only other mixer counts use, DROPPED saturating at 2^32 - 1, and two arms of the register file for a BIST_CTRL
+write or spectrum read made before the previous acknowledge falls.
+
+8. Checks of the final netlist
+==============================
+
+The final netlist of the layout is simulated with the kit's cell and SRAM models, from unknown flops, in the
+four-state simulator. ``make scan-shift`` holds test mode, which bypasses the reset synchronizers, and shifts a
+pseudo-random pattern longer than the longest chain through all 16 chains, checking every bit at its chain's length;
+``make scan-shift-fault`` cuts one chain in a copy of the netlist and requires that chain alone to fail.
+``make bist-gate`` runs memory BIST from ``bist_start`` with no fault, with one read bit of a 256x32 macro stuck at 0,
+with one of a 256x64 macro stuck at 1, and with no fault again, and checks bist_done, bist_fail and BIST_FAIL.
+``make equivalence`` proves the final netlist equal to the RTL with scan_en held at 0.
+
+9. Running
 ==========
 
 The sign-off command builds and runs the bench with Verilator from the project's root. For a local run the bench is

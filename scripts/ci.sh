@@ -44,6 +44,7 @@ step sign-off-function signoff_step build/ci_function.log \
 
 step reset-xcheck make xcheck THREADS="$THREADS"
 step model-schedule make model-schedule THREADS="$THREADS"
+step coverage make coverage THREADS="$THREADS"
 
 # ---------------- Flow at full size
 step flow make finish THREADS="$THREADS"

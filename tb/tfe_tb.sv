@@ -357,6 +357,11 @@ module tfe_tb;
   int     tone2_phase     = 0;
   int     random_span     = 0;
   bit     virus           = 0;
+  int     burst_line      = -1;
+  int     burst_length [LANES];
+  int     burst_value [LANES];
+  int     level_gain      = 0;
+  bit     level_flip [int];
   int     touch_sine [256];
   int     tone_sine [1024];
   logic [7:0] exc_history [8];
@@ -426,6 +431,9 @@ module tfe_tb;
     value += (tone2_gain * tone_sine[(tone2_phase >> 14) & 1023]) >>> 10;
     if (random_span != 0)
       value += random_range(random_span);
+    if (panel_line == burst_line && position < burst_length[lane])
+      value += burst_value[lane];
+    value += (lane % 2 == 0) ? level_gain : -level_gain;
     if (value > 2047)
       value = 2047;
     if (value < -2048)
@@ -448,6 +456,8 @@ module tfe_tb;
         panel_interval = line_plan.exists(panel_line) ? line_plan[panel_line] : LINE_LENGTH;
         tcon_line      = 1;
         tcon_frame     = frame_pulse(panel_line);
+        if (level_flip.exists(panel_line))
+          level_gain = -level_gain;
       end
     end
     if (cycle == stray_frame_at)
@@ -935,6 +945,144 @@ module tfe_tb;
       end
     end
     cfg_arvalid     = 0;
+    read_busy       = 0;
+    read_idle_since = cycle + 3;
+    check_register_read(a);
+    accesses.push_back(a);
+  endtask
+
+  // Two writes to one register, the second presented while the response of
+  // the first waits on cfg_bready for the given clk_cfg cycles. Both must be
+  // answered and take effect in order.
+  task automatic write_behind_response(logic [11:0] addr, logic [31:0] first, logic [31:0] second, int stall);
+    access_t a [2];
+    bit aw_done;
+    bit w_done;
+    int presented;
+    int answered;
+    int held;
+    int waited;
+    cfg_align();
+    foreach (a[i])
+      a[i] = '{write: 1, addr: addr, data: (i == 0) ? first : second, strb: 4'hF, resp: 2'bxx, start: -1,
+               finish: -1, abandoned: 0, spec_lane: 0, either: 0};
+    write_busy  = 1;
+    cfg_bready  = 0;
+    cfg_awaddr  = addr;
+    cfg_wdata   = first;
+    cfg_wstrb   = 4'hF;
+    cfg_awvalid = 1;
+    cfg_wvalid  = 1;
+    aw_done     = 0;
+    w_done      = 0;
+    presented   = 0;
+    answered    = 0;
+    held        = 0;
+    waited      = 0;
+    while (answered < 2) begin
+      cfg_align();
+      waited++;
+
+      // Address and data of the write presented now
+      if (edge_aw && !aw_done) begin
+        aw_done            = 1;
+        cfg_awvalid        = 0;
+        a[presented].start = edge_cycle;
+      end
+      if (edge_w && !w_done) begin
+        w_done     = 1;
+        cfg_wvalid = 0;
+        if (edge_cycle > a[presented].start)
+          a[presented].start = edge_cycle;
+      end
+      if (aw_done && w_done && presented == 0) begin
+        presented   = 1;
+        aw_done     = 0;
+        w_done      = 0;
+        cfg_wdata   = second;
+        cfg_awvalid = 1;
+        cfg_wvalid  = 1;
+      end
+
+      // Responses, the first one held
+      if (edge_b) begin
+        a[answered].resp   = edge_bresp;
+        a[answered].finish = edge_cycle;
+        answered++;
+      end
+      if (cfg_bvalid === 1 && !cfg_bready) begin
+        held++;
+        if (held > stall)
+          cfg_bready = 1;
+      end
+      if (waited > 60) begin
+        fail($sformatf("write of 0x%03h behind a held response has no response", addr));
+        break;
+      end
+    end
+    cfg_awvalid      = 0;
+    cfg_wvalid       = 0;
+    cfg_bready       = 1;
+    write_busy       = 0;
+    write_idle_since = cycle + 3;
+    if (a[0].resp !== OKAY || a[1].resp !== OKAY)
+      fail($sformatf("writes of 0x%03h behind a held response gave responses %0d and %0d", addr, a[0].resp,
+                     a[1].resp));
+    if (answered == 2)
+      check_register_write(a[1]);
+    accesses.push_back(a[0]);
+    accesses.push_back(a[1]);
+  endtask
+
+  // A read whose data waits on cfg_rready for the given clk_cfg cycles. The
+  // data must hold until the transfer, and the latency counts to the first
+  // edge at which the data was offered.
+  task automatic read_held(logic [11:0] addr, int stall);
+    access_t a;
+    logic [31:0] offered;
+    int held;
+    int waited;
+    cfg_align();
+    a           = '{write: 0, addr: addr, data: 'x, strb: 4'h0, resp: 2'bxx, start: -1, finish: -1,
+                    abandoned: 0, spec_lane: int'(copy[ADDR_SPEC_LANE >> 2]), either: 0};
+    read_busy   = 1;
+    cfg_rready  = 0;
+    cfg_araddr  = addr;
+    cfg_arvalid = 1;
+    held        = 0;
+    waited      = 0;
+    forever begin
+      cfg_align();
+      waited++;
+      if (edge_ar && a.start < 0) begin
+        cfg_arvalid = 0;
+        a.start     = edge_cycle;
+        a.spec_lane = int'(versions[version_of[edge_cycle]][ADDR_SPEC_LANE >> 2]);
+      end
+      if (edge_r && a.start >= 0) begin
+        a.data = edge_rdata;
+        a.resp = edge_rresp;
+        if (edge_rdata !== offered)
+          fail($sformatf("read of 0x%03h changed its data while cfg_rready was low", addr));
+        break;
+      end
+      if (cfg_rvalid === 1 && a.start >= 0) begin
+        if (held == 0) begin
+          offered  = cfg_rdata;
+          a.finish = edge_cycle + 2;
+        end
+        held++;
+        if (held > stall)
+          cfg_rready = 1;
+      end
+      if (waited > 40) begin
+        fail($sformatf("read of 0x%03h held by cfg_rready has no response", addr));
+        a.abandoned = 1;
+        break;
+      end
+    end
+    cfg_arvalid     = 0;
+    cfg_rready      = 1;
     read_busy       = 0;
     read_idle_since = cycle + 3;
     check_register_read(a);
@@ -1708,21 +1856,85 @@ module tfe_tb;
       end
     join
     wait_line(56);
+
+    // Windows of 10 lines from the frame of line 60, whose counts need bit 3.
+    // The reads below outlast that frame start, so the lengths are written
+    // first.
+    write_reg(ADDR_SENSE_LINES, 32'd9);
+    write_reg(ADDR_LISTEN_LINES, 32'd9);
+
     // Every entry, because the 32-line window lands at its candidate's pointer
     write_reg(ADDR_SPEC_LANE, 32'd7);
     for (int e = 0; e < 240; e++)
       peek(ADDR_SPECTRUM + 12'(4 * e));
     axi_read(ADDR_SPECTRUM + 12'(4 * 250), a);
 
-    // Windows of 10 lines from the frame of line 60, whose counts need bit 3.
-    // Broadband noise gives every candidate a power that the entries show.
-    write_reg(ADDR_SENSE_LINES, 32'd9);
-    write_reg(ADDR_LISTEN_LINES, 32'd9);
+    // Broadband noise gives every candidate a power that the entries show
     random_span = 600;
     wait_line(60 + 3 * 10 + 1);
     write_reg(ADDR_SPEC_LANE, 32'd0);
     for (int e = 0; e < 240; e++)
       peek(ADDR_SPECTRUM + 12'(4 * e));
+  endtask
+
+  // The in-use entry P(I - I', Q - Q') needs the low bits of both windows. The
+  // sense phase stops at a quarter turn (sine 511, cosine 0) from the frame
+  // start of line 1, and a burst of n samples of value d in the second window
+  // of candidate 0 puts Q - Q' = 511 n d on, 16 below or just above a multiple
+  // of 2^16.
+  task automatic run_difference();
+    setup_t s;
+    int turn_line;
+    s              = default_setup();
+    s.listen_lines = 0;
+    s.learn_shift  = 7;
+    program_setup(s);
+    write_reg(ADDR_CAND_STEP, 32'd8192);
+    burst_line     = 1 + CANDIDATES / MIXERS;
+    burst_length   = '{128, 80, 64, 112, 464, 208, 80, 176};
+    burst_value    = '{512, 1741, -1024, -1097, 971, -1851, -412, 419};
+    frame_explicit = 1;
+    frame_plan[1]  = 1;
+    panel_start(0, 0);
+    write_reg(ADDR_CAND_STEP, 32'd0);
+
+    wait_line(burst_line + 1);
+    wait_position(100);
+    for (int l = 0; l < LANES; l++) begin
+      write_reg(ADDR_SPEC_LANE, 32'(l));
+      peek(ADDR_SPECTRUM);
+    end
+
+    // Full-scale residuals of opposite signs in two 32-line windows of
+    // candidate 0 take Q - Q' beyond the 20 bits that the power keeps. A
+    // learning shift of 0 between the windows turns the templates over.
+    panel_on = 0;
+    core_reset_pulse(8);
+    s.listen_lines = 31;
+    program_setup(s);
+    write_reg(ADDR_CAND_STEP, 32'd8192);
+    turn_line             = 32 + CANDIDATES / MIXERS;
+    burst_line            = -1;
+    level_gain            = -2048;
+    level_flip[1]         = 1;
+    level_flip[turn_line] = 1;
+    frame_plan[33]        = 1;
+    frame_plan[turn_line] = 1;
+    panel_start(0, 0);
+    write_reg(ADDR_CAND_STEP, 32'd0);
+    wait_line(10);
+    write_reg(ADDR_LISTEN_LINES, 32'd0);
+    write_reg(ADDR_LEARN_SHIFT, 32'd0);
+    wait_line(34);
+    write_reg(ADDR_LISTEN_LINES, 32'd31);
+    write_reg(ADDR_LEARN_SHIFT, 32'd7);
+
+    wait_line(turn_line + 33);
+    wait_position(100);
+    for (int l = 0; l < LANES; l++) begin
+      write_reg(ADDR_SPEC_LANE, 32'(l));
+      peek(ADDR_SPECTRUM);
+    end
   endtask
 
   task automatic run_bist();
@@ -1942,6 +2154,7 @@ module tfe_tb;
     write_reg(ADDR_STATUS, 32'hFFFF_FFFF);
     write_reg(ADDR_PRIMED, 32'hFFFF_FFFF);
     write_reg(ADDR_DROPPED, 32'hFFFF_FFFF);
+    write_reg(ADDR_SPECTRUM + 12'd20, 32'hFFFF_FFFF);
     peek(ADDR_ID);
     begin
       logic [11:0] unmapped [6];
@@ -1958,6 +2171,14 @@ module tfe_tb;
     // Address and data apart
     axi_write(ADDR_HOP_MARGIN, 32'd3, 4'hF, a, 3);
     peek(ADDR_HOP_MARGIN);
+
+    // Second write behind a response held by cfg_bready
+    write_behind_response(ADDR_HOP_MARGIN, 32'd5, 32'd6, 4);
+    peek(ADDR_HOP_MARGIN);
+
+    // Read data held by cfg_rready
+    read_held(ADDR_HOP_MARGIN, 4);
+    read_held(ADDR_SPECTRUM + 12'd8, 3);
 
     // Read and write of one register together
     fork
@@ -2002,6 +2223,24 @@ module tfe_tb;
         line_plan[panel_line + 2] = 511;
     end
 
+    // Spectrum reads at every clk_cfg edge of the first 128 cycles of a line,
+    // where the history write of the closed listen window falls, in two stores
+    // and at both phases of the line start to clk_cfg. The entries read are of
+    // history index 0, and AFE noise gives the new entries a power.
+    random_span = 1800;
+    for (int phase = 0; phase < 2; phase++) begin
+      for (int n = 0; n < 16; n++) begin
+        wait_position(300);
+        write_reg(ADDR_SPEC_LANE, 32'((n % 2 == 0) ? 1 : 2));
+        wait_line(panel_line + 1);
+        wait_position(2 + 2 * (n / 2));
+        for (int j = 0; j < 8; j++)
+          peek(ADDR_SPECTRUM + 12'(4 * ((9 * n + 5 * j) % CANDIDATES)));
+      end
+      line_plan[panel_line + 2] = 511;
+    end
+    random_span = 4;
+
     // Core resources during a core reset
     wait_line(panel_line + 1);
     wait_position(200);
@@ -2015,6 +2254,7 @@ module tfe_tb;
         peek(ADDR_STATUS);
         peek(ADDR_PRIMED);
         peek(ADDR_SENSE_LINES);
+        axi_write(ADDR_SPECTRUM + 12'd16, 32'h1, 4'hF, a);
       end
     join
     wait_line(panel_line + 4);
@@ -2279,16 +2519,17 @@ module tfe_tb;
     check_reset_values();
 
     case (test_name)
-      "workload": run_workload();
-      "virus":    run_virus();
-      "resets":   run_resets();
-      "linesync": run_linesync();
-      "hop":      run_hop();
-      "windows":  run_windows();
-      "bist":     run_bist();
-      "egress":   run_egress();
-      "axi":      run_axi();
-      default:    fail($sformatf("unknown test %s", test_name));
+      "workload":   run_workload();
+      "virus":      run_virus();
+      "resets":     run_resets();
+      "linesync":   run_linesync();
+      "hop":        run_hop();
+      "windows":    run_windows();
+      "bist":       run_bist();
+      "egress":     run_egress();
+      "axi":        run_axi();
+      "difference": run_difference();
+      default:      fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
   end
