@@ -233,3 +233,12 @@ cells, and each mixer per lane adds about 18,000 cells over the eight lanes. One
 nearest the planned 100,000, so LISTEN_MIXERS is 1 in the delivered netlist, and a full scan of the 24 candidates
 takes 24 listen windows. With the flow's rule that keeps every register, the netlist holds 110,472 cells and 1.83 mm2
 of cells, and 2.16 mm2 after the scan swap, which sets the core to 2760.48 x 1901.34 um.
+
+9. RTL freeze
+=============
+
+The RTL is frozen at commit 0478908, which registers the lane selection ahead of the egress queue. The bench covers
+99.6% of its lines and 99.1% of its branches. At LISTEN_MIXERS = 1 synthesis gives 110,876 cells with 20,791
+registers, the routed layout of run r04 holds 141,904 cells without fill, and the core is 2760.48 x 1901.34 um
+(5.249 mm2). From here an RTL change needs a reason from a report, a review finding or a failing test, named in its
+commit message.

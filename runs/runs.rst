@@ -10,13 +10,16 @@ Each row is one run of the flow at full size. WNS, TNS and hold are at the slow 
 wires (estimated before route, extracted after it), overflow is global-route overflow in tracks, and DRC counts the
 router's violations. Each run that decided something has a record of its own, named in the last column.
 
-===  =======  =========  ========  ========  =========  ========  ===  ====================  ===========================
+===  =======  =========  ========  ========  =========  ========  ===  ====================  ===============================
 run  commit   stage      WNS (ns)  TNS (ns)  hold (ns)  overflow  DRC  area                  record
-===  =======  =========  ========  ========  =========  ========  ===  ====================  ===========================
+===  =======  =========  ========  ========  =========  ========  ===  ====================  ===============================
 r01  226b67a  synthesis  -0.15     est.                                164,727 cells, M = 4  r01_trial_synthesis.rst
 r01  226b67a  synthesis  +0.01     est.                                109,161 cells, M = 1  r01_trial_synthesis.rst
 r02  d1c98ae  groute     -0.17     -4.67     +0.02      1              core 5.24 mm2         r02_first_layout.rst
 r02  d1c98ae  route      -0.12               -0.53                0    core 5.24 mm2         r02_first_layout.rst
 r03  51e5783  groute     0.00      0.00      +0.10      606            core 5.25 mm2         r03_regions_macro_clock.rst
 r03  51e5783  route      +0.29               -0.61                0    core 5.25 mm2         r03_regions_macro_clock.rst
-===  =======  =========  ========  ========  =========  ========  ===  ====================  ===========================
+r04  e73625b  groute     +0.19     0.00      +0.10      1              core 5.25 mm2         r04_transport_and_estimates.rst
+r04  e73625b  route      +0.23     0.00      +0.064               0    141,904 cells         r04_transport_and_estimates.rst
+r04  e73625b  sign-off   +0.023    0.00      +0.011               0    110,876 cells synth.  r04_transport_and_estimates.rst
+===  =======  =========  ========  ========  =========  ========  ===  ====================  ===============================

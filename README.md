@@ -8,40 +8,57 @@ candidate frequencies, and hops to a quieter candidate at a frame boundary. It i
 
 ![layout after detailed route](doc/layout.png)
 
-The picture is the routed layout of run r03 (commit 51e5783): the template columns of the four lane pairs in the
-south, the spectrum columns in the north, the register and control spine on the west, and the TopMetal straps of the
-grid over all.
+The picture is the routed layout of run r04 (layout of commit e73625b): the template columns of the four lane pairs in
+the south, the spectrum columns in the north, the register and control spine on the west, and the TopMetal straps of
+the grid over all.
 
 ## Status
 
-The block is not signed off. The specification, the plan review, the reference model, the full RTL and a passing
-testbench of nine runs are in place, and the flow takes the full design (LISTEN_MIXERS = 1, 110,472 cells) from RTL
-to a routed layout and GDS with no router violation. `signoff run` has been run in part on the routed layout of
-run r03 (commit 51e5783): placement, structure, grid, antennas, macros, routing and clocks pass, while slack and
-electrical fail on the items in `signoff/pending`. Gate-level simulation, coverage, equivalence, crossings, power,
-IR drop, DRC, LVS and the hand-off views have not been run or checked yet.
+RTL freeze is declared at commit 0478908 (doc/plan.rst, section 9): LISTEN_MIXERS = 1, 110,876 cells after
+synthesis, a core of 2760.48 x 1901.34 um. The flow takes the full design from RTL to a routed, filled GDS and the
+hand-off views in under four minutes at 8 threads.
 
-The table gives the targets against the measured results, from run r03 (commit 51e5783) unless marked.
+`signoff run` was run in full on the layout of commit e73625b (run r04, `runs/r04_transport_and_estimates.rst`).
+Every check passes except the following: mutants were open there and are closed by the bench of commit 5cb2053
+(29 of 30 and 19 of 20 caught in a run of the mutants check alone), and the rows of slack and electrical failed only
+because `signoff/pending` still named the previous layout's misses; those rows are gone. The
+kit's DRC deck (64 minutes) and LVS pass, with the SRAM macros as black boxes; the command did not check density.
+The run's record check failed because `runs/signoff.csv` did not exist yet.
+The block is therefore not signed off until a full run on the present commit prints SIGNOFF PASS.
+
+The table gives the targets against the measured results, from run r04 unless marked.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| setup, clk_core 160 MHz, slow corner | >= 0 | -0.43 ns, res_ready into the egress output register (75 endpoints); all other paths met | sign-off slack, func and bist |
-| setup, fast and typical corners | >= 0 | +1.61 ns and +0.86 ns | sign-off slack |
-| hold, func and bist | >= 0 | +0.029 ns at the fast corner | sign-off slack |
-| hold and setup, shift | >= 0 | -0.009 ns hold; setup from the reset pins, now held static (not rerun) | sign-off slack |
-| throughput | >= 1280 MS/s | 1280 MS/s | bench `+test=workload`, commit 7fc3b81 |
+| setup, clk_core 160 MHz, slow corner | >= 0 | +0.023 ns (lane word_valid into the egress transport register) | sign-off slack, func and bist |
+| setup, typical and fast corners | >= 0 | +1.20 ns and +1.75 ns | sign-off slack |
+| hold, fast corner | >= 0 | +0.053 ns (func, bist), +0.011 ns (shift) | sign-off slack |
+| throughput | >= 1280 MS/s | 1280 MS/s | bench `+test=workload` |
 | latency, sample to demodulator | <= 5 cycles | residual at edge 4 | RTL assertions and model |
 | latency, line sync to bank swap | <= 5 cycles | slot 0 read from the new bank latched at edge 2 | RTL assertions and model |
-| cells | about 100,000 | 110,472 with 1 mixer per lane (164,727 with 4) | runs/r01 |
-| utilization | 63% | 63.3% planned, 68.8% after tree and repair | floorplan report, sign-off placement |
-| core | 1.45:1, long side south | 2760.48 x 1901.34 um | sign-off placement |
-| clock skew, clk_core | | 0.54 ns, slew at clock pins 57 ps | sign-off clocks |
-| router violations | 0 | 0 | sign-off routing |
-| scan | full scan | 20,661 scan flops in 16 chains | floorplan check |
-| static IR drop | <= 1.6% at the virus power | not measured | open |
-| virus power | >= 1.4 x workload | not measured; virus mean absolute residual 2727 LSB | open; bench `+test=virus` |
-| memory BIST | catches a forced bit error on the final netlist | RTL bench only | open |
-| mutants | 85% of 30, 70% of 20 in control | 83.3% of 30; control passes | sign-off mutants, commit 7c01df4 |
+| cells | about 100,000 | 110,876 after synthesis with 1 mixer per lane (164,727 with 4) | sign-off size, runs/r01 |
+| utilization | 63% | 63.1% planned, 68.8% after tree and repair | floorplan report, `make check-layout` |
+| core | 1.45:1, long side south | 2760.48 x 1901.34 um, 1.4519:1 | `make check-layout` |
+| clock insertion and skew, clk_core, slow | | 1.93 to 2.14 ns over 19,953 flops, skew 0.21 ns | `make check-clocks` |
+| macro clock advance, slow | 0.3 to 0.9 ns | 0.41 to 0.60 ns | `make check-clocks` |
+| router violations | 0 | 0 | sign-off routing, `make check-route` |
+| static IR drop at the virus power | <= 1.6% | 0.97% VDD, 1.05% VSS (0.298 W) | sign-off ir, maps in runs/r04 |
+| virus power | >= 1.4 x workload | POWER_STATUS | POWER_SOURCE |
+| scan | full scan | 20,791 scan flops in 16 chains, all shift on the final netlist | `make scan-shift` |
+| memory BIST | catches a forced bit error on the final netlist | caught in a 256x32 and a 256x64 macro, passes with none | `make bist-gate` |
+| equivalence | final netlist = RTL | proved, scan_en at 0 | `make equivalence`, sign-off equiv and rtl |
+| coverage | 90% of lines and branches | 99.6% and 99.1% | `make coverage`, sign-off coverage |
+| mutants | 85% of 30, 70% of 20 in control | 96.7% and 95% | sign-off mutants, commit 5cb2053 |
+
+Open items and weaknesses:
+
+- Setup at the slow corner is met by 23 ps, so any change of the layout needs its timing looked at again.
+- Global route ends with one track of overflow on one gcell edge at a macro column's corner; detailed routing was
+  started with it and ended clean.
+- Each hop score is the largest of 80 noisy entries, and a steady phase 400 lines longer than the hop run's hopped
+  once in a probe (review row T2); the score or margin needs a change of the specification.
+- Two mutants survive; doc/verification.rst argues both equivalent from the RTL, without a proof by a tool.
+- The IR drop is static; no dynamic drop was run.
 
 ## Layout of the repository
 
@@ -72,6 +89,8 @@ The test command is
 
     make ci
 
-which runs the sign-off command's lock, design, bench and mutant checks, the own checks (four-state reset check and
-the model's candidate schedule), the full flow through detailed route with its landing check, the floorplan check
-and the early sign-off run. RTL freeze has not been declared.
+which runs the sign-off command's lock, design, bench and mutant checks, the four-state reset check, the model's
+candidate schedule and RTL coverage, then the full flow to GDS with its landing check, the floorplan check and the
+early sign-off run, and then the own checks of the final layout: equivalence, scan shift with its cut-chain fault,
+gate-level BIST, layout and clock-tree figures, the hand-off views, and the virus-to-workload power ratio.
+`make signoff` runs the full sign-off command and then the same own checks (`make own-checks`).
