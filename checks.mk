@@ -166,13 +166,92 @@ equivalence:
 	@$(call equivalence_check,$(NETLIST),$(EQUIV_STAGES),$(EQUIV_DIR),$(THREADS))
 
 # ------------------------------------------------------------------
+# Virus to workload power ratio
+# ------------------------------------------------------------------
+
+# Both runs are simulated on the routed netlist and traced over the same
+# window of clk_core cycles, about lines 31 to 39 of the panel in either,
+# where every lane is in steady traffic. Their power is taken at the
+# typical corner (1.20 V, 25 C) with the same parasitics. The check reads
+# the netlist and parasitics as they stand and never starts a stage. A
+# missing input, figure or annotation fails it, and the bounds can be set
+# from the command line, such as POWER_RATIO=2.
+NETLIST         ?= $(BUILD)/final.v
+SPEF            ?= $(BUILD)/final.spef
+POWER_DIR       ?= $(BUILD)/power
+POWER_RATIO     ?= 1.4
+POWER_ANNOTATED ?= 0.95
+POWER_SCOPE     ?= tfe_tb/dut
+POWER_FROM      ?= 16384
+POWER_CYCLES    ?= 4096
+POWER_SIM        = $(POWER_DIR)/sim/Vtfe_tb
+POWER_SOURCES    = tests/power.vlt tests/power_clock_gate.v tests/power_main.cpp
+POWER_MODELS     = $(POWER_DIR)/power_cells.v tests/power_clock_gate.v $(filter %_bist.v,$(SIM_MODELS))
+POWER_BENCH      = $(shell $(PYTHON_EXE) -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+
+# $(call power_fail,MESSAGE) ends a recipe with the verdict line.
+power_fail = { echo "POWER RATIO FAIL: $(1)"; exit 1; }
+
+# $(call power_stamp,FILE,CONTENT) rewrites FILE only when CONTENT changes.
+# The netlist is no prerequisite, so that no stage runs for it.
+power_stamp = mkdir -p $(POWER_DIR); { $(2); } > $(1).new; \
+              if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+
+.PHONY: power-ratio power-inputs
+
+power-inputs:
+	@for input in $(NETLIST) $(SPEF) $(FLOW_TYP_LIBS) constraints/tfe_func.sdc; do \
+	    test -s $$input || $(call power_fail,$$input is missing); \
+	done
+
+$(POWER_DIR)/sim.sum: FORCE
+	@$(call power_stamp,$@,md5sum $(NETLIST) $(POWER_BENCH) $(POWER_SOURCES); echo THREADS=$(THREADS))
+
+$(POWER_DIR)/window.sum: FORCE
+	@$(call power_stamp,$@,echo FROM=$(POWER_FROM) CYCLES=$(POWER_CYCLES))
+
+# Cell models from the typical Liberty view. The kit's own models rest on
+# primitives that only a four-state simulator runs.
+$(POWER_DIR)/power_cells.v: $(firstword $(FLOW_TYP_LIBS))
+	@mkdir -p $(POWER_DIR)
+	yosys -q -p "read_liberty -ignore_miss_func $<; write_verilog -noattr $@" \
+	    || $(call power_fail,no cell models from $<)
+
+# Most cell instances of the netlist have names that begin with an
+# underscore, which the trace leaves out unless told.
+$(POWER_SIM): $(POWER_DIR)/sim.sum $(POWER_DIR)/power_cells.v
+	verilator --cc --exe --build --timing -j $(THREADS) --top-module tfe_tb -Wno-fatal -DFUNCTIONAL \
+	    --x-initial unique --x-assign unique --trace-saif --trace-underscore --timescale 1ns/1ps \
+	    -Mdir $(POWER_DIR)/sim -o Vtfe_tb tests/power.vlt $(POWER_MODELS) $(NETLIST) $(POWER_BENCH) \
+	    tests/power_main.cpp > $(POWER_DIR)/sim_build.log 2>&1 \
+	    || { tail -n 30 $(POWER_DIR)/sim_build.log; $(call power_fail,the netlist simulation did not build); }
+
+$(POWER_DIR)/%.saif: $(POWER_SIM) $(POWER_DIR)/window.sum
+	@rm -f $@
+	$(POWER_SIM) +test=$* +verilator+rand+reset+2 +activity=$@ +activity_from=$(POWER_FROM) \
+	    +activity_cycles=$(POWER_CYCLES) > $(POWER_DIR)/$*_sim.log 2>&1 \
+	    || { rm -f $@; tail -n 30 $(POWER_DIR)/$*_sim.log; $(call power_fail,the $* run on the netlist failed); }
+	@grep -q "BENCH PASS" $(POWER_DIR)/$*_sim.log || { rm -f $@; $(call power_fail,the $* run did not pass); }
+
+# The two runs are measured side by side, one session each.
+power-ratio: power-inputs
+	@$(MAKE) --no-print-directory $(POWER_DIR)/workload.saif $(POWER_DIR)/virus.saif
+	@for run in workload virus; do \
+	    rm -f $(POWER_DIR)/$$run.power $(POWER_DIR)/$$run.power.annotation; \
+	    POWER_LIBS="$(FLOW_TYP_LIBS)" POWER_NETLIST=$(NETLIST) POWER_SPEF=$(SPEF) POWER_SDC=constraints/tfe_func.sdc \
+	    POWER_SCOPE=$(POWER_SCOPE) POWER_ACTIVITY=$(POWER_DIR)/$$run.saif POWER_REPORT=$(POWER_DIR)/$$run.power \
+	        sta -no_splash -exit -threads 1 scripts/power_run.tcl > $(POWER_DIR)/$${run}_power.log 2>&1 & \
+	done; wait
+	@$(PYTHON_EXE) scripts/power_ratio.py $(POWER_DIR) --bound $(POWER_RATIO) --annotated $(POWER_ANNOTATED)
+
+# ------------------------------------------------------------------
 # Landing checks
 # ------------------------------------------------------------------
 
 # The own checks of what the sign-off command does not measure. Each one
 # runs, and the target fails if any failed.
 OWN_CHECKS = xcheck model-schedule coverage check-floorplan check-route check-layout check-clocks \
-             scan-shift scan-shift-fault bist-gate equivalence views check-views
+             scan-shift scan-shift-fault bist-gate equivalence views check-views power-ratio
 
 .PHONY: own-checks
 

@@ -43,7 +43,7 @@ The table gives the targets against the measured results, from run r04 unless ma
 | macro clock advance, slow | 0.3 to 0.9 ns | 0.41 to 0.60 ns | `make check-clocks` |
 | router violations | 0 | 0 | sign-off routing, `make check-route` |
 | static IR drop at the virus power | <= 1.6% | 0.97% VDD, 1.05% VSS (0.298 W) | sign-off ir, maps in runs/r04 |
-| virus power | >= 1.4 x workload | POWER_STATUS | POWER_SOURCE |
+| virus power | >= 1.4 x workload | 0.306 W against 0.155 W, 1.97 times, typical corner, same parasitics; virus mean absolute residual 2727 LSB | `make power-ratio` on the r04 netlist, bench `+test=virus` |
 | scan | full scan | 20,791 scan flops in 16 chains, all shift on the final netlist | `make scan-shift` |
 | memory BIST | catches a forced bit error on the final netlist | caught in a 256x32 and a 256x64 macro, passes with none | `make bist-gate` |
 | equivalence | final netlist = RTL | proved, scan_en at 0 | `make equivalence`, sign-off equiv and rtl |
@@ -92,5 +92,6 @@ The test command is
 which runs the sign-off command's lock, design, bench and mutant checks, the four-state reset check, the model's
 candidate schedule and RTL coverage, then the full flow to GDS with its landing check, the floorplan check and the
 early sign-off run, and then the own checks of the final layout: equivalence, scan shift with its cut-chain fault,
-gate-level BIST, layout and clock-tree figures, the hand-off views, and the virus-to-workload power ratio.
-`make signoff` runs the full sign-off command and then the same own checks (`make own-checks`).
+gate-level BIST, layout and clock-tree figures, and the hand-off views. `make signoff` runs the full sign-off command
+and then all own checks (`make own-checks`), which add the virus-to-workload power ratio on the final netlist; its
+gate-level build takes about half an hour, so CI leaves it out.
