@@ -18,15 +18,15 @@ RTL freeze is declared at commit 0478908 (doc/plan.rst, section 9): LISTEN_MIXER
 synthesis, a core of 2760.48 x 1901.34 um. The flow takes the full design from RTL to a routed, filled GDS and the
 hand-off views in under four minutes at 8 threads.
 
-`signoff run` was run in full on the layout of commit e73625b (run r04, `runs/r04_transport_and_estimates.rst`).
-Every check passes except the following: mutants were open there and are closed by the bench of commit 5cb2053
-(29 of 30 and 19 of 20 caught in a run of the mutants check alone), and the rows of slack and electrical failed only
-because `signoff/pending` still named the previous layout's misses; those rows are gone. The
-kit's DRC deck (64 minutes) and LVS pass, with the SRAM macros as black boxes; the command did not check density.
-The run's record check failed because `runs/signoff.csv` did not exist yet.
-The block is therefore not signed off until a full run on the present commit prints SIGNOFF PASS.
+The block is signed off: `signoff run` in full, from a clean checkout of commit 46bcb13, printed
+`SIGNOFF PASS tfe: 30 passed; not applicable: frozen, rebuilt, levels, record` (run r05,
+`runs/r05_signoff.rst`), with every mode at the slow, typical and fast corners, power and static IR drop on the
+virus, the kit's DRC deck and LVS. The layout is that of run r04 (`runs/r04_transport_and_estimates.rst`), which the
+flow of commit 46bcb13 rebuilds byte for byte. The command took the SRAM macros as black boxes in DRC and LVS and did
+not check density. `signoff/pending` is empty. The own checks of what the command does not measure all pass on the
+same layout, and a local run of `make ci` passed all 16 steps in 20 minutes at 4 threads.
 
-The table gives the targets against the measured results, from run r04 unless marked.
+The table gives the targets against the measured results, from runs r04 and r05 (commit 46bcb13) unless marked.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -48,7 +48,7 @@ The table gives the targets against the measured results, from run r04 unless ma
 | memory BIST | catches a forced bit error on the final netlist | caught in a 256x32 and a 256x64 macro, passes with none | `make bist-gate` |
 | equivalence | final netlist = RTL | proved, scan_en at 0 | `make equivalence`, sign-off equiv and rtl |
 | coverage | 90% of lines and branches | 99.6% and 99.1% | `make coverage`, sign-off coverage |
-| mutants | 85% of 30, 70% of 20 in control | 96.7% and 95% | sign-off mutants, commit 5cb2053 |
+| mutants | 85% of 30, 70% of 20 in control | 96.7% and 95% | sign-off mutants, run r05 |
 
 Open items and weaknesses:
 
