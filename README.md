@@ -23,7 +23,8 @@ The block is signed off: `signoff run` in full, from a clean checkout of commit 
 `runs/r05_signoff.rst`), with every mode at the slow, typical and fast corners, power and static IR drop on the
 virus, the kit's DRC deck and LVS. The layout is that of run r04 (`runs/r04_transport_and_estimates.rst`), which the
 flow of commit 46bcb13 rebuilds byte for byte. The command took the SRAM macros as black boxes in DRC and LVS and did
-not check density. `signoff/pending` is empty. The own checks of what the command does not measure all pass on the
+not check density. `signoff/pending` holds a single row, `limits_cells`, under a key of the project's own, so no
+check of the command is open. The own checks of what the command does not measure all pass on the
 same layout, and a local run of `make ci` passed all 16 steps in 20 minutes at 4 threads.
 
 The table gives the targets against the measured results, from runs r04 and r05 (commit 46bcb13) unless marked.
@@ -59,6 +60,10 @@ Open items and weaknesses:
   once in a probe (review row T2); the score or margin needs a change of the specification.
 - Two mutants survive; doc/verification.rst argues both equivalent from the RTL, without a proof by a tool.
 - The IR drop is static; no dynamic drop was run.
+- The limits file sets `cells = 200000` as a ceiling, while the sign-off command reads `cells` as the planned size
+  and allows 1.5 times it after synthesis. Its size check therefore bounds synthesis at 300,000 cells, where the
+  specification's plan of about 100,000 gives 150,000. Synthesis gives 110,856, within both. The limits file is the
+  specification's and is left as it is, with the row `limits_cells` in `signoff/pending`.
 
 ## Layout of the repository
 
