@@ -251,7 +251,8 @@ power-ratio: power-inputs
 # The own checks of what the sign-off command does not measure. Each one
 # runs, and the target fails if any failed.
 OWN_CHECKS = xcheck model-schedule coverage check-floorplan check-route check-layout check-clocks \
-             scan-shift scan-shift-fault bist-gate equivalence views check-views power-ratio
+             scan-shift scan-shift-fault bist-gate equivalence views check-views mutant-proofs \
+             mutant-proofs-fault power-ratio
 
 .PHONY: own-checks
 
@@ -265,3 +266,49 @@ own-checks:
 
 ci:
 	THREADS=$(THREADS) scripts/ci.sh
+
+# ------------------------------------------------------------------
+# Formal proofs of the surviving mutants
+# ------------------------------------------------------------------
+
+# The two mutants that the bench leaves are proved equivalent to the RTL
+# at one listen mixer, each on a copy of the RTL with its patch applied.
+# mutant-proofs-fault runs the same proofs on two mutations that reach a
+# port and passes only if both end in a counterexample. Any other
+# verdict, a time-out included, fails either target.
+MUTANT_PROOFS = $(BUILD)/mutant_proofs
+MUTANT_COPIES = original base_wrap_26 base_wrap_23 read_flag_no_reset read_flag_stuck
+
+# $(call mutant_proof,NAME,TASK,VERDICT) runs task TASK of
+# tests/mutant_proofs/NAME.sby, prints its summary and fails unless it
+# ends in VERDICT.
+mutant_proof = MUTANT_RTL=$(abspath $(MUTANT_PROOFS)/rtl) PDK_ROOT=$(PDK_ROOT) \
+                   sby -f -d $(MUTANT_PROOFS)/$(1)_$(2) tests/mutant_proofs/$(1).sby $(2) > $(MUTANT_PROOFS)/$(1)_$(2).log 2>&1; \
+               grep -E "summary: (Elapsed clock|engine|counterexample|  failed)" $(MUTANT_PROOFS)/$(1)_$(2).log \
+                   | sed 's/^.*summary: /$(1) $(2): /'; \
+               verdict=$$(cut -d' ' -f1 $(MUTANT_PROOFS)/$(1)_$(2)/status 2>/dev/null); \
+               echo "MUTANT PROOF $(1) $(2): $${verdict:-ERROR}"; \
+               test "$$verdict" = $(3)
+
+.PHONY: mutant-proofs mutant-proofs-fault mutant-proofs-rtl
+
+mutant-proofs-rtl:
+	@test "$(LISTEN_MIXERS)" = 1 || { echo "mutant-proofs: the mutants are equivalent only at LISTEN_MIXERS = 1"; exit 1; }
+	@rm -rf $(MUTANT_PROOFS)/rtl
+	@for copy in $(MUTANT_COPIES); do \
+	    mkdir -p $(MUTANT_PROOFS)/rtl/$$copy && cp rtl/*.sv $(MUTANT_PROOFS)/rtl/$$copy/ || exit 1; \
+	    test $$copy = original || patch -s -p2 -d $(MUTANT_PROOFS)/rtl/$$copy < tests/mutant_proofs/$$copy.patch \
+	        || { echo "mutant-proofs: $$copy.patch does not apply"; exit 1; }; \
+	done
+
+mutant-proofs: mutant-proofs-rtl
+	@status=0; \
+	{ $(call mutant_proof,hop_controller,mutant,PASS); } || status=1; \
+	{ $(call mutant_proof,spectrum_store,mutant,PASS); } || status=1; \
+	exit $$status
+
+mutant-proofs-fault: mutant-proofs-rtl
+	@status=0; \
+	{ $(call mutant_proof,hop_controller,fault,FAIL); } || status=1; \
+	{ $(call mutant_proof,spectrum_store,fault,FAIL); } || status=1; \
+	exit $$status

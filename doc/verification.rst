@@ -237,19 +237,43 @@ document 29 of 30 and 19 of 20 are caught. The windows run's 10-line windows cat
 difference run catches the mutants of the mixer sums and of the in-use power, and the axi run catches those of the
 write-response path and of the spectrum store's read arbitration.
 
-Two mutants survive, and neither can change a port. The first compares the schedule base of the current window with
-26 in place of 24 in the candidate wrap. With one listen mixer the mixer index is 0, and the base is 0 after core
-reset and is only ever loaded with its own wrapped successor, which lies from 0 to 23. The compare is false with
-either constant in every state the design can reach, so no candidate, entry or output changes. The mutant is
-equivalent at LISTEN_MIXERS = 1, and not at mixer counts where the base plus the mixer index reaches 24 or 25. The
-second removes the reset of the flag in a spectrum store that opens the clock gate of the read output register for
-the cycle after a macro read. The flag is loaded in every clk_core cycle from the read enables of the AXI4-Lite window
-and of the ranking pass, whose flops are reset, and outside test mode the reset synchronizer holds the core in reset
-across several clock edges (Deyang-TFE interface specification, section 3.2), so the flag is 0 after the first edge in
-reset, as it would be with its reset. Only in test mode, where the reset pin reaches the flops directly, can a reset
-between two edges leave it set. The output register then loads the larger half of the read capture register once, and
-both of its users load it again before they use it, so nothing reaches a port. These two arguments were reasoned from
-the RTL and not proved by a tool.
+Two mutants survive. The first compares the schedule base of the current window with 26 in place of 24 in the
+candidate wrap. With one listen mixer the mixer index is 0, and the base is 0 after core reset and is only ever loaded
+with its own wrapped successor, which lies from 0 to 23. The compare is false with either constant in every state the
+design can reach, so no candidate, entry or output changes. The mutant is equivalent at LISTEN_MIXERS = 1, and not at
+mixer counts where the base plus the mixer index reaches 24 or 25. The second removes the reset of the flag in a
+spectrum store that opens the clock gate of the read output register for the cycle after a macro read. The flag is
+loaded in every clk_core cycle from the read enables of the AXI4-Lite window and of the ranking pass, which come from
+reset flops only, and outside test mode the core reset is the last stage of the reset synchronizer, so it is held low
+across at least one clock edge (Deyang-TFE interface specification, section 3.2). The flag is then 0 after the first
+edge in reset, as it would be with its reset.
+
+``make mutant-proofs`` proves both mutants equivalent at module level, each on a copy of the RTL with the mutation
+applied as a patch. The two copies of a module are joined in a miter that compares every output and every flop in
+every clock phase, and the solver proves the miter for all time. The table lists the two proofs.
+
+==================  ====================================================  ==================================
+module              environment                                           method
+==================  ====================================================  ==================================
+hop controller      every input free; reset asserted at the start, then   k-induction of depth 8, with the
+                    free, also between clock edges as in test mode        base below 24 proved as a lemma
+spectrum store      scan_en low; reset changes only at a rising edge      register correspondence and PDR
+                    and is low over the first edge; the macro a black
+                    box whose read data both copies share, and whose
+                    input pins are compared; the read flag itself not
+                    compared
+==================  ====================================================  ==================================
+
+``make mutant-proofs-fault`` runs the same two proofs on mutations that do change the design (the wrap compared with 23,
+and the read flag set in every cycle out of reset) and passes only if both end with a counterexample. An undecided or
+timed-out proof fails both targets.
+
+The proofs do not cover everything. They hold at LISTEN_MIXERS = 1 and for lane pair 0, which is the one that the
+mutant changes. The spectrum store's environment is taken from the reset synchronizer and the top level as written,
+and is not itself proved. In test mode, where the reset pin reaches the flops directly, a reset pulse between two
+edges can leave the mutant's flag set, and the store's read data port then differs. The output register loads the
+larger half of the read capture register once more, and both of its users load it again before they use it, so the
+argument that nothing reaches a port of the block in that case is still reasoned from the RTL and not proved.
 
 ``make coverage`` builds the bench with Verilator's line coverage, which also counts both arms of every branch, runs
 every run of design.json, and requires 90% of the lines and of the branches of ``rtl/*.sv``. It reaches 99.6% of the

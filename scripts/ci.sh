@@ -45,6 +45,8 @@ step sign-off-function signoff_step build/ci_function.log \
 step reset-xcheck make xcheck THREADS="$THREADS"
 step model-schedule make model-schedule THREADS="$THREADS"
 step coverage make coverage THREADS="$THREADS"
+step mutant-proofs make mutant-proofs
+step mutant-proofs-fault make mutant-proofs-fault
 
 # ---------------- Flow at full size
 step flow make finish THREADS="$THREADS"

@@ -49,7 +49,7 @@ The table gives the targets against the measured results, from runs r04 and r05 
 | memory BIST | catches a forced bit error on the final netlist | caught in a 256x32 and a 256x64 macro, passes with none | `make bist-gate` |
 | equivalence | final netlist = RTL | proved, scan_en at 0 | `make equivalence`, sign-off equiv and rtl |
 | coverage | 90% of lines and branches | 99.6% and 99.1% | `make coverage`, sign-off coverage |
-| mutants | 85% of 30, 70% of 20 in control | 96.7% and 95% | sign-off mutants, run r05 |
+| mutants | 85% of 30, 70% of 20 in control | 96.7% and 95%; both survivors proved equivalent at module level | sign-off mutants, run r05; `make mutant-proofs` |
 
 Open items and weaknesses:
 
@@ -58,7 +58,8 @@ Open items and weaknesses:
   started with it and ended clean.
 - Each hop score is the largest of 80 noisy entries, and a steady phase 400 lines longer than the hop run's hopped
   once in a probe (review row T2); the score or margin needs a change of the specification.
-- Two mutants survive; doc/verification.rst argues both equivalent from the RTL, without a proof by a tool.
+- Two mutants survive the bench. `make mutant-proofs` proves both equivalent at module level at LISTEN_MIXERS = 1,
+  the spectrum store's outside test mode only. Its test-mode case rests on reasoning in doc/verification.rst.
 - The IR drop is static; no dynamic drop was run.
 - The limits file sets `cells = 200000` as a ceiling, while the sign-off command reads `cells` as the planned size
   and allows 1.5 times it after synthesis. Its size check therefore bounds synthesis at 300,000 cells, where the
@@ -95,8 +96,9 @@ The test command is
     make ci
 
 which runs the sign-off command's lock, design, bench and mutant checks, the four-state reset check, the model's
-candidate schedule and RTL coverage, then the full flow to GDS with its landing check, the floorplan check and the
-early sign-off run, and then the own checks of the final layout: equivalence, scan shift with its cut-chain fault,
-gate-level BIST, layout and clock-tree figures, and the hand-off views. `make signoff` runs the full sign-off command
-and then all own checks (`make own-checks`), which add the virus-to-workload power ratio on the final netlist; its
-gate-level build takes about half an hour, so CI leaves it out.
+candidate schedule, RTL coverage and the formal proofs of the two surviving mutants with their fault run, then the
+full flow to GDS with its landing check, the floorplan check and the early sign-off run, and then the own checks of
+the final layout: equivalence, scan shift with its cut-chain fault, gate-level BIST, layout and clock-tree figures,
+and the hand-off views. `make signoff` runs the full sign-off command and then all own checks (`make own-checks`),
+which add the virus-to-workload power ratio on the final netlist; its gate-level build takes about half an hour, so CI
+leaves it out.
