@@ -23,4 +23,5 @@ r04  e73625b  groute     +0.19     0.00      +0.10      1              core 5.25
 r04  e73625b  route      +0.23     0.00      +0.064               0    141,904 cells         r04_transport_and_estimates.rst
 r04  e73625b  sign-off   +0.023    0.00      +0.011               0    110,876 cells synth.  r04_transport_and_estimates.rst
 r05  46bcb13  sign-off   +0.023    0.00      +0.011               0    110,856 cells synth.  r05_signoff.rst
+r06  f2541aa  sign-off   +0.023    0.00      +0.011               0    110,856 cells synth.  r06_signoff.rst
 ===  =======  =========  ========  ========  =========  ========  ===  ====================  ===============================

@@ -18,16 +18,18 @@ RTL freeze is declared at commit 0478908 (doc/plan.rst, section 9): LISTEN_MIXER
 synthesis, a core of 2760.48 x 1901.34 um. The flow takes the full design from RTL to a routed, filled GDS and the
 hand-off views in under four minutes at 8 threads.
 
-The block is signed off: `signoff run` in full, from a clean checkout of commit 46bcb13, printed
-`SIGNOFF PASS tfe: 30 passed; not applicable: frozen, rebuilt, levels, record` (run r05,
-`runs/r05_signoff.rst`), with every mode at the slow, typical and fast corners, power and static IR drop on the
-virus, the kit's DRC deck and LVS. The layout is that of run r04 (`runs/r04_transport_and_estimates.rst`), which the
-flow of commit 46bcb13 rebuilds byte for byte. The command took the SRAM macros as black boxes in DRC and LVS and did
-not check density. `signoff/pending` holds a single row, `limits_cells`, under a key of the project's own, so no
-check of the command is open. The own checks of what the command does not measure all pass on the
-same layout, and a local run of `make ci` passed all 16 steps in 20 minutes at 4 threads.
+The block is signed off. `make signoff`, from a clean checkout of commit f2541aa into an empty build folder, rebuilt
+the layout and ran `signoff run` in full, which printed `SIGNOFF PASS tfe: 31 passed; not applicable: frozen, rebuilt,
+levels` (run r06, `runs/r06_signoff.rst`). That covers every mode at the slow, typical and fast corners, power and
+static IR drop on the virus, the kit's DRC deck and LVS, and the comparison with the figures of run r05. The layout is
+that of run r04 (`runs/r04_transport_and_estimates.rst`), which every later commit rebuilds byte for byte. The command
+took the SRAM macros as black boxes in DRC and LVS and did not check density. `signoff/pending` holds a single row,
+`limits_cells`, under a key of the project's own, so no check of the command is open. The own checks of what the
+command does not measure all pass on the same layout (run r06), and a local run of `make ci` at commit 2af71b8 passed
+all 18 steps.
 
-The table gives the targets against the measured results, from runs r04 and r05 (commit 46bcb13) unless marked.
+The table gives the targets against the measured results, from runs r04 to r06 (commits 46bcb13 and f2541aa) unless
+marked.
 
 | target | limit | measured | source |
 |---|---|---|---|
