@@ -243,3 +243,4 @@ clean:
 FORCE:
 
 include checks.mk
+include eco.mk

@@ -1,0 +1,117 @@
+# ------------------------------------------------------------------
+# eco.mk   Release 1.1: functional ECO on release 1.0's layout
+# ------------------------------------------------------------------
+
+# The ECO changes the hop decision. Release 1.0's sources stay as they
+# are; the patches in eco/ are applied to a copy of them in the ECO's
+# build folder, and the layout stage edits release 1.0's final database.
+ECO_BUILD    = build/tfe-eco
+ECO_SOURCES  = $(ECO_BUILD)/src
+ECO_PATCHES  = $(sort $(wildcard eco/*.patch))
+ECO_RTL      = $(addprefix $(ECO_SOURCES)/,$(RTL_FILES))
+ECO_SCOPE    = u_hop.
+ECO_START    = $(BUILD)/final
+ECO_STAMPS   = $(ECO_BUILD)/stamps
+
+# A sub-make on the ECO's build folder. The final views are made by the
+# ECO stage, so release 1.0's stage rules must never run there.
+ECO_MADE     = final.odb final.def final.v final.spef final_max.spef final_min.spef final.gds
+ECO_MAKE     = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL)" \
+               $(addprefix -o $(ECO_BUILD)/,$(ECO_MADE))
+
+.PHONY: eco-sources eco-synth eco-layout eco-finish eco-views eco-own-checks signoff-eco
+
+# The sub-make on the ECO's folder takes release 1.0's stage rules only.
+ifneq ($(BUILD),$(ECO_BUILD))
+
+# ---------------- Patched sources
+# The copy holds the design description, the RTL and the bench, with the
+# description's paths pointing into the copy.
+$(eval $(call content_stamp,eco_sources,$(ECO_PATCHES) design.json $(RTL_FILES) tb/tfe_model.sv tb/tfe_tb.sv,))
+
+$(ECO_SOURCES)/design.json: $(STAMPS)/eco_sources.sum
+	rm -rf $(ECO_SOURCES) && mkdir -p $(ECO_SOURCES)
+	cp -r rtl tb design.json $(ECO_SOURCES)/
+	for patch in $(ECO_PATCHES); do \
+	    patch -s -p1 -d $(ECO_SOURCES) < $$patch || { echo "eco: $$patch does not apply"; exit 1; }; \
+	done
+	$(PYTHON_EXE) -c "import json, sys; \
+	    design = json.load(open('$@')); prefix = '$(ECO_SOURCES)/'; \
+	    design['files'] = [prefix + name for name in design['files']]; \
+	    design['bench']['files'] = [prefix + name for name in design['bench']['files']]; \
+	    design['model'] = prefix + design['model']; \
+	    json.dump(design, open('$@', 'w'), indent=2)"
+
+eco-sources: $(ECO_SOURCES)/design.json
+
+# ---------------- Synthesis of the patched RTL
+eco-synth: eco-sources
+	@$(ECO_MAKE) synth
+
+$(ECO_BUILD)/synth.v: eco-synth ;
+
+# ---------------- Patch of the released layout
+# The register cones of the changed module in the two syntheses give the
+# gates to take out of the released layout and the gates to put in.
+ECO_LIBERTY = $(FLOW_SLOW_LIBS)
+
+$(ECO_STAMPS)/patch.sum: FORCE $(ECO_BUILD)/synth.v
+	@mkdir -p $(ECO_STAMPS) $(ECO_BUILD)/logs $(ECO_BUILD)/reports
+	@{ md5sum $(BUILD)/synth.v $(ECO_BUILD)/synth.v $(ECO_START).v scripts/eco_patch.py; echo '$(ECO_SCOPE)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco patch: inputs changed"; fi
+
+$(ECO_BUILD)/patch.tcl: $(ECO_STAMPS)/patch.sum
+	$(PYTHON_EXE) scripts/eco_patch.py --before $(BUILD)/synth.v --after $(ECO_BUILD)/synth.v \
+	    --layout $(ECO_START).v --scope $(ECO_SCOPE) --prefix $(ECO_SCOPE)eco_ --liberty $(ECO_LIBERTY) \
+	    --tcl $@ --report $(ECO_BUILD)/reports/eco_patch_cones.txt
+
+# ---------------- Layout stage
+# From release 1.0's final database to the ECO's, filled and extracted.
+$(ECO_STAMPS)/layout.sum: FORCE $(ECO_BUILD)/patch.tcl
+	@mkdir -p $(ECO_STAMPS)
+	@{ md5sum $(ECO_BUILD)/patch.tcl $(ECO_START).odb $(BUILD)/reports/scan_chains.txt flow/eco_patch.tcl \
+	    $(FLOW_COMMON); echo 'THREADS=$(THREADS)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco layout: inputs changed"; fi
+
+$(ECO_BUILD)/final.odb: $(ECO_STAMPS)/layout.sum
+	FLOW_ECO_START=$(ECO_START).odb FLOW_ECO_START_DEF=$(ECO_START).def FLOW_ECO_PATCH=$(ECO_BUILD)/patch.tcl \
+	FLOW_ECO_SCAN=$(BUILD)/reports/scan_chains.txt FLOW_BUILD=$(ECO_BUILD) \
+	    $(PNR) $(PNR_OPTIONS) -log $(ECO_BUILD)/logs/eco_patch.log flow/eco_patch.tcl > /dev/null 2>&1 \
+	    || { tail -n 30 $(ECO_BUILD)/logs/eco_patch.log; exit 1; }
+
+$(ECO_BUILD)/final.def $(ECO_BUILD)/final.v $(ECO_BUILD)/final.spef $(ECO_BUILD)/final_max.spef \
+    $(ECO_BUILD)/final_min.spef: $(ECO_BUILD)/final.odb ;
+
+$(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.def flow/gds_merge.py
+	FLOW_BUILD=$(ECO_BUILD) $(PYTHON_EXE) flow/gds_merge.py > $(ECO_BUILD)/logs/gds.log 2>&1 \
+	    || { cat $(ECO_BUILD)/logs/gds.log; exit 1; }
+
+eco-layout: $(ECO_BUILD)/final.odb
+eco-finish: $(ECO_BUILD)/final.gds $(ECO_BUILD)/final.v
+
+# ---------------- Views and own checks on the ECO's layout
+eco-views: eco-finish
+	@$(ECO_MAKE) views RUN=$(RUN)
+
+ECO_BENCH = $(ECO_SOURCES)/tb/tfe_model.sv $(ECO_SOURCES)/tb/tfe_tb.sv
+
+ECO_OWN_CHECKS = check-route check-layout check-clocks scan-shift scan-shift-fault bist-gate \
+                 equivalence check-views power-ratio ir-maps
+
+eco-own-checks: eco-views
+	@failed=0; \
+	for check in $(ECO_OWN_CHECKS); do \
+	    $(ECO_MAKE) $$check POWER_BENCH="$(ECO_BENCH)" IR_PLACE_DEF=$(BUILD)/place.def \
+	        || { echo "own check failed on the ECO: $$check"; failed=$$((failed + 1)); }; \
+	done; \
+	echo "ECO own checks: $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# ---------------- Sign-off of the ECO
+signoff-eco: eco-finish
+	@status=0; \
+	signoff run signoff/tfe_eco.toml -j $(THREADS) --out $(ECO_BUILD)/signoff $(SIGNOFF_OPTIONS) || status=1; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	exit $$status
+
+endif
