@@ -1096,7 +1096,10 @@ def main():
         print(f"IR maps: {rail.name} worst {rail.drop[worst]:.2f} mV at 1.25x at {plain(rail.instances[worst])} "
               f"({rail.x[worst]:.1f}, {rail.y[worst]:.1f}), taps "
               + " ".join(f"{amps * POWER_SCALE * 1000:.1f}" for amps in taps[rail.name]["amps"]) + " mA")
-    print(f"IR maps: {len(ordered)} hot spots over {args.hot_mv:.1f} mV, maps and table in {out}")
+    hot = [spot for _, spot in ordered if spot["excess"] > args.hot_mv]
+    worst_only = [spot for _, spot in ordered if spot["excess"] <= args.hot_mv]
+    print(f"IR maps: {len(hot)} hot squares over {args.hot_mv:.1f} mV above their row's median, "
+          f"{len(worst_only)} more rows that are only a region's worst; maps and table in {out}")
 
 
 if __name__ == "__main__":
