@@ -221,7 +221,8 @@ check-floorplan: $(BUILD)/place.def
 	@grep "^Check" $(BUILD)/logs/check_floorplan.log
 
 # The sign-off command first, then the own checks of what it does not
-# measure. Both run to the end, and either one's failure fails the target.
+# measure, for release 1.0 and then for the ECO of release 1.1 (eco.mk).
+# All run to the end, and any failure fails the target.
 # SIGNOFF_OPTIONS=--record renews runs/signoff.csv after a change that
 # moves the main figures.
 SIGNOFF_OPTIONS ?=
@@ -230,6 +231,7 @@ signoff: $(BUILD)/final.gds $(BUILD)/final.v
 	@status=0; \
 	signoff run signoff/tfe.toml -j $(THREADS) --out $(BUILD)/signoff $(SIGNOFF_OPTIONS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	exit $$status
 
 # ---------------- Files

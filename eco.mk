@@ -5,7 +5,7 @@
 # The ECO changes the hop decision. Release 1.0's sources stay as they
 # are; the patches in eco/ are applied to a copy of them in the ECO's
 # build folder, and the layout stage edits release 1.0's final database.
-ECO_BUILD    = build/tfe-eco
+ECO_BUILD   ?= build/tfe-eco
 ECO_SOURCES  = $(ECO_BUILD)/src
 ECO_PATCHES  = $(sort $(wildcard eco/*.patch))
 ECO_RTL      = $(addprefix $(ECO_SOURCES)/,$(RTL_FILES))
@@ -19,7 +19,7 @@ ECO_MADE     = final.odb final.def final.v final.spef final_max.spef final_min.s
 ECO_MAKE     = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL)" \
                $(addprefix -o $(ECO_BUILD)/,$(ECO_MADE))
 
-.PHONY: eco-sources eco-synth eco-layout eco-finish eco-views eco-own-checks signoff-eco
+.PHONY: eco-sources eco-synth eco-layout eco-finish eco-views eco-own-checks eco-frozen-file eco-check-route signoff-eco
 
 # The sub-make on the ECO's folder takes release 1.0's stage rules only.
 ifneq ($(BUILD),$(ECO_BUILD))
@@ -86,6 +86,11 @@ $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.def flow/gds_merge.py
 	FLOW_BUILD=$(ECO_BUILD) $(PYTHON_EXE) flow/gds_merge.py > $(ECO_BUILD)/logs/gds.log 2>&1 \
 	    || { cat $(ECO_BUILD)/logs/gds.log; exit 1; }
 
+# The ECO's area with the added and removed cells marked
+$(ECO_BUILD)/eco_area.png: $(ECO_BUILD)/final.def $(ECO_START).def scripts/eco_picture.py $(PICTURE_COMMON)
+	$(PYTHON_EXE) scripts/eco_picture.py --start $(ECO_START).def --final $(ECO_BUILD)/final.def \
+	    --lef $(FLOW_CELL_LEF) $(FLOW_MACRO_LEFS) --png $@
+
 eco-layout: $(ECO_BUILD)/final.odb
 eco-finish: $(ECO_BUILD)/final.gds $(ECO_BUILD)/final.v
 
@@ -98,8 +103,18 @@ ECO_BENCH = $(ECO_SOURCES)/tb/tfe_model.sv $(ECO_SOURCES)/tb/tfe_tb.sv
 ECO_OWN_CHECKS = check-route check-layout check-clocks scan-shift scan-shift-fault bist-gate \
                  equivalence check-views power-ratio ir-maps
 
+# The committed frozen table must be the one that the layout stage wrote.
+eco-frozen-file: $(ECO_BUILD)/final.odb
+	@cmp -s $(ECO_BUILD)/frozen.toml signoff/tfe_eco.frozen.toml \
+	    || { echo "eco: signoff/tfe_eco.frozen.toml differs from $(ECO_BUILD)/frozen.toml"; exit 1; }
+	@echo "eco: the frozen table lists $$(grep -c '^    \"' signoff/tfe_eco.frozen.toml) names, as the layout stage wrote"
+
+eco-check-route: $(ECO_BUILD)/final.odb
+	@$(ECO_MAKE) check-route
+
 eco-own-checks: eco-views
 	@failed=0; \
+	$(MAKE) --no-print-directory eco-frozen-file || { echo "own check failed on the ECO: eco-frozen-file"; failed=1; }; \
 	for check in $(ECO_OWN_CHECKS); do \
 	    $(ECO_MAKE) $$check POWER_BENCH="$(ECO_BENCH)" IR_PLACE_DEF=$(BUILD)/place.def \
 	        || { echo "own check failed on the ECO: $$check"; failed=$$((failed + 1)); }; \

@@ -1,6 +1,6 @@
 diff -ruN a/rtl/tfe_hop_controller.sv b/rtl/tfe_hop_controller.sv
 --- a/rtl/tfe_hop_controller.sv	2026-12-24 11:15:16.184243637 +0000
-+++ b/rtl/tfe_hop_controller.sv	2026-12-24 12:01:29.522105637 +0000
++++ b/rtl/tfe_hop_controller.sv	2026-12-24 12:49:08.650050848 +0000
 @@ -257,7 +257,7 @@
    // Entries are read candidate by candidate, history index inner, one
    // address a cycle to all four stores. A write sequence or an AXI4-Lite
@@ -46,7 +46,7 @@ diff -ruN a/rtl/tfe_hop_controller.sv b/rtl/tfe_hop_controller.sv
    logic                    hop_result;
  
    // The gate is open in reset, so that the gated flops see the reset even
-@@ -427,35 +429,34 @@
+@@ -427,35 +429,36 @@
      .gated_clk   (pass_clk)
    );
  
@@ -71,15 +71,18 @@ diff -ruN a/rtl/tfe_hop_controller.sv b/rtl/tfe_hop_controller.sv
  
 -  // Running maximum over the history of one candidate. An entry beyond
 -  // the valid count reads as 0, below every power.
+-  localparam int LAST = TAG_STAGES - 1;
 +  // Running sum over the history of one candidate. An entry beyond the
-+  // valid count adds nothing. Ten entries of at most 4 x (2^32 - 1) fit
-+  // 38 bits.
-   localparam int LAST = TAG_STAGES - 1;
++  // valid count adds nothing. Each stored power is rounded down, so the
++  // sum starts at half a step for each of its 40 terms, which keeps small
++  // powers in their true ratio. 20 + 40 x (2^32 - 1) fits 38 bits.
++  localparam int LAST     = TAG_STAGES - 1;
++  localparam int ROUNDING = 20;
  
 -  assign entry_value = tag_entry_q[LAST] ? lane_max_q : 32'd0;
 -  assign run_max     = (tag_first_q[LAST] || (entry_value > run_q)) ? entry_value : run_q;
 +  assign entry_value = tag_entry_q[LAST] ? lane_sum_q : 34'd0;
-+  assign run_sum     = (tag_first_q[LAST] ? 38'd0 : run_q) + {4'd0, entry_value};
++  assign run_sum     = (tag_first_q[LAST] ? 38'(ROUNDING) : run_q) + {4'd0, entry_value};
  
    always_ff @(posedge pass_clk or negedge rst_n) begin
      if (!rst_n) begin
@@ -94,7 +97,7 @@ diff -ruN a/rtl/tfe_hop_controller.sv b/rtl/tfe_hop_controller.sv
        end
      end
    end
-@@ -475,6 +476,7 @@
+@@ -475,6 +478,7 @@
        found_q        <= 1'b0;
        ready_q        <= 1'b0;
        best_q         <= '0;
@@ -102,7 +105,7 @@ diff -ruN a/rtl/tfe_hop_controller.sv b/rtl/tfe_hop_controller.sv
        eval_q         <= 1'b0;
      end else begin
        score_valid_q  <= tag_valid_q[LAST] & tag_last_q[LAST] & !pass_abort;
-@@ -482,7 +484,8 @@
+@@ -482,7 +486,8 @@
        score_filled_q <= tag_filled_q[LAST];
        score_full_q   <= tag_full_q[LAST];
        score_inuse_q  <= tag_inuse_q[LAST];
@@ -112,7 +115,7 @@ diff -ruN a/rtl/tfe_hop_controller.sv b/rtl/tfe_hop_controller.sv
  
        if (pass_start) begin
          score_cand_q <= '0;
-@@ -515,9 +518,24 @@
+@@ -515,9 +520,24 @@
      end
    end
  
@@ -141,8 +144,8 @@ diff -ruN a/rtl/tfe_hop_controller.sv b/rtl/tfe_hop_controller.sv
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
 --- a/tb/tfe_model.sv	2026-12-24 11:15:16.186849203 +0000
-+++ b/tb/tfe_model.sv	2026-12-24 11:15:54.090888468 +0000
-@@ -831,8 +831,12 @@
++++ b/tb/tfe_model.sv	2026-12-24 12:49:08.650505891 +0000
+@@ -831,18 +831,22 @@
        listen_count = 0;
      endfunction
  
@@ -156,9 +159,10 @@ diff -ruN a/rtl/tfe_hop_controller.sv b/rtl/tfe_hop_controller.sv
        bit          usable [CANDIDATES];
        bit          ready;
        int          best;
-@@ -840,9 +844,9 @@
+       for (int k = 0; k < CANDIDATES; k++) begin
          usable[k] = cand_mask[k] && !excluded(regs.cand_step[k], learn_shift);
-         score[k]  = 0;
+-        score[k]  = 0;
++        score[k]  = 20;
          for (int h = 0; h < hist_count[k]; h++)
 -          for (int l = 0; l < LANES; l++)
 -            if (spectrum[l][h * CANDIDATES + k] > score[k])

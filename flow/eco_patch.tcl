@@ -19,6 +19,11 @@ set block [ord::get_db_block]
 set db    [ord::get_db]
 set report [open $build/reports/eco_patch.txt w]
 
+# Names from the netlists take the database's escaped brackets
+proc db_name {name} {
+    string map {[ \\[ ] \\]} $name
+}
+
 proc find_inst {name} {
     set inst [[ord::get_db_block] findInst $name]
     if {$inst eq "NULL"} {
@@ -126,8 +131,8 @@ foreach entry $patch_added_registers anchor_location $anchors {
     puts $report "slot $name takes [$slot getName]"
     touch [[$slot findITerm D] getNet]
     [$slot findITerm D] disconnect
-    $slot rename $name
-    [pin_net $slot Q] rename [lindex [split $name \$] 0]
+    $slot rename [db_name $name]
+    [pin_net $slot Q] rename [db_name [lindex [split $name \$] 0]]
     dict set new_registers $name $slot
     incr reused
 }
@@ -178,9 +183,9 @@ proc source_net {source} {
     lassign $source kind name pin
     switch $kind {
         net {
-            set net [[ord::get_db_block] findNet $name]
+            set net [[ord::get_db_block] findNet [db_name $name]]
             if {$net eq "NULL"} {
-                set net [odb::dbNet_create [ord::get_db_block] $name]
+                set net [odb::dbNet_create [ord::get_db_block] [db_name $name]]
             }
             return $net
         }
@@ -207,7 +212,7 @@ foreach gate $patch_gates {
     if {$master eq "NULL"} {
         error "ECO: no cell $cell"
     }
-    set inst [odb::dbInst_create $block $master $name]
+    set inst [odb::dbInst_create $block $master [db_name $name]]
     foreach pin_source $pins {
         lassign $pin_source pin source
         set net [source_net $source]

@@ -42,6 +42,10 @@ mkdir -p build
 step sign-off-function signoff_step build/ci_function.log \
     run signoff/tfe.toml --only lock,design,bench,mutants,coverage -j "$THREADS" --out build/signoff-ci
 
+step eco-sources make eco-sources
+step sign-off-function-eco signoff_step build/ci_function_eco.log \
+    run signoff/tfe_eco.toml --only lock,design,bench,mutants,coverage -j "$THREADS" --out build/signoff-ci-eco
+
 step reset-xcheck make xcheck THREADS="$THREADS"
 step model-schedule make model-schedule THREADS="$THREADS"
 step mutant-proofs make mutant-proofs
@@ -52,6 +56,13 @@ step flow make finish THREADS="$THREADS"
 step flow-slack make check-route THREADS="$THREADS"
 step check-floorplan make check-floorplan THREADS="$THREADS"
 step sign-off-early make early THREADS="$THREADS"
+
+# ---------------- ECO of release 1.1 on the released layout
+step eco-layout make eco-finish THREADS="$THREADS"
+step eco-frozen-file make eco-frozen-file THREADS="$THREADS"
+step eco-flow-slack make eco-check-route THREADS="$THREADS"
+step sign-off-eco-frozen signoff_step build/ci_frozen_eco.log \
+    run signoff/tfe_eco.toml --only frozen -j "$THREADS" --out build/signoff-ci-eco-frozen
 
 # ---------------- Final netlist, layout and views
 step equivalence make equivalence THREADS="$THREADS"

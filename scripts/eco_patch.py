@@ -5,6 +5,7 @@
 
 import argparse
 import hashlib
+import random
 import pathlib
 import re
 import sys
@@ -31,7 +32,14 @@ def read_directions(paths):
             match = re.match(r"\s*direction\s*:\s*\"?(\w+)\"?", line)
             if match and cell and pin:
                 directions[cell][pin] = match.group(1)
+            match = re.match(r"\s*function\s*:\s*\"([^\"]*)\"", line)
+            if match and cell and pin:
+                FUNCTIONS.setdefault(cell, {})[pin] = match.group(1)
     return directions
+
+
+# Cell functions of Liberty, for the random simulation of cones
+FUNCTIONS = {}
 
 
 # ---------------- Netlist
@@ -193,6 +201,59 @@ def cone(netlist, nets, stop):
     return gates
 
 
+# ---------------- Random simulation of cones
+# Each register's data input is evaluated on the same random values of
+# the named signals at the cone's edge in both syntheses. Equal results
+# on every pattern mark a cone whose function did not change; the
+# equivalence checks of sign-off then prove the whole netlist.
+PATTERN_BITS = 1024
+
+
+def edge_name(netlist, net):
+    driver = netlist["drivers"].get(net)
+    if driver is None:
+        return "undriven"
+    kind, name, pin = driver
+    if kind == "port":
+        return "port " + name
+    cell = netlist["instances"][name][0]
+    if is_register(cell):
+        return f"register {register_name(name)} {pin}"
+    if not cell.startswith("sg13g2_") or "lgcp" in cell:
+        return f"macro {name} {pin}"
+    return None
+
+
+def cell_function(cell, pin):
+    text = FUNCTIONS.get(cell, {}).get(pin)
+    if text is None:
+        sys.exit(f"eco patch: no Liberty function for {cell}/{pin}")
+    return compile(text.replace("!", "~").replace("*", "&").replace("+", "|"), f"{cell}/{pin}", "eval")
+
+
+def simulate(netlist, net, values, memory, mask):
+    if net in memory:
+        return memory[net]
+    edge = edge_name(netlist, net)
+    if edge is not None:
+        if edge not in values:
+            values[edge] = random.getrandbits(PATTERN_BITS)
+        result = values[edge]
+    else:
+        kind, name, pin = netlist["drivers"][net]
+        cell, pins = netlist["instances"][name]
+        inputs = {input_pin: simulate(netlist, input_net, values, memory, mask)
+                  for input_pin, input_net in pins.items() if input_pin != pin and input_net is not None}
+        if "tielo" in cell or (pin == "L_LO"):
+            result = 0
+        elif "tiehi" in cell or (pin == "L_HI"):
+            result = mask
+        else:
+            result = eval(cell_function(cell, pin), {}, inputs) & mask
+    memory[net] = result
+    return result
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--before", required=True, help="synthesis netlist of the released RTL")
@@ -220,13 +281,30 @@ def main():
     changed = []
     added = []
     removed = []
+    random.seed(1)
+    values = {}
+    mask = (1 << PATTERN_BITS) - 1
+    before_values = {}
+    after_values = {}
     for base, name in sorted(after_registers.items()):
         if not base.startswith(scope):
             continue
         if base not in before_registers:
             added.append(base)
-        elif register_signature(after, name, after_memory) != \
+            continue
+        if register_signature(after, name, after_memory) == \
                 register_signature(before, before_registers[base], before_memory):
+            continue
+        same = True
+        for pin in ("D", "CLK", "RESET_B"):
+            old_net = before["instances"][before_registers[base]][1].get(pin)
+            new_net = after["instances"][name][1].get(pin)
+            if pin == "D":
+                same = same and simulate(before, old_net, values, before_values, mask) == \
+                    simulate(after, new_net, values, after_values, mask)
+            else:
+                same = same and signature(before, old_net, before_memory) == signature(after, new_net, after_memory)
+        if not same:
             changed.append(base)
     for base in sorted(before_registers):
         if base.startswith(scope) and base not in after_registers:
