@@ -11,3 +11,13 @@ patience = 3
 synth = "build/tfe-eco/synth.v"
 def   = "build/tfe-eco/final.def"
 gds   = "build/tfe-eco/final.gds"
+
+# ------------------------------------------------------------------
+# Faults of the ECO's bench
+# ------------------------------------------------------------------
+
+# Release 1.0's decision in the ECO's copy must fail the steady run, which
+# holds HOP_MARGIN 3, 2 and 1 under equal noise on full histories.
+[[fault]]
+patch = "eco/faults/decision_release_1_0.patch"
+fails = "bench:run/test=steady"
