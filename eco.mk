@@ -19,7 +19,8 @@ ECO_MADE     = final.odb final.def final.v final.spef final_max.spef final_min.s
 ECO_MAKE     = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL)" \
                $(addprefix -o $(ECO_BUILD)/,$(ECO_MADE))
 
-.PHONY: eco-sources eco-synth eco-layout eco-finish eco-views eco-own-checks eco-frozen-file eco-check-route signoff-eco
+.PHONY: eco-sources eco-synth eco-layout eco-finish eco-views eco-own-checks eco-frozen-file eco-check-route \
+        eco-hop-noise signoff-eco
 
 # The sub-make on the ECO's folder takes release 1.0's stage rules only.
 ifneq ($(BUILD),$(ECO_BUILD))
@@ -95,12 +96,13 @@ eco-layout: $(ECO_BUILD)/final.odb
 eco-finish: $(ECO_BUILD)/final.gds $(ECO_BUILD)/final.v
 
 # ---------------- Views and own checks on the ECO's layout
-eco-views: eco-finish
-	@$(ECO_MAKE) views RUN=$(RUN)
-
+# The ECO's own bench and model drive its netlist's runs.
 ECO_BENCH = $(ECO_SOURCES)/tb/tfe_model.sv $(ECO_SOURCES)/tb/tfe_tb.sv
 
-ECO_OWN_CHECKS = check-route check-layout check-clocks scan-shift scan-shift-fault bist-gate \
+eco-views: eco-finish
+	@$(ECO_MAKE) views RUN=$(RUN) VIRUS_BENCH="$(ECO_BENCH) tests/virus_dump.sv"
+
+ECO_OWN_CHECKS = check-layout check-clocks scan-shift scan-shift-fault bist-gate \
                  equivalence check-views power-ratio ir-maps
 
 # The committed frozen table must be the one that the layout stage wrote.
@@ -109,18 +111,62 @@ eco-frozen-file: $(ECO_BUILD)/final.odb
 	    || { echo "eco: signoff/tfe_eco.frozen.toml differs from $(ECO_BUILD)/frozen.toml"; exit 1; }
 	@echo "eco: the frozen table lists $$(grep -c '^    \"' signoff/tfe_eco.frozen.toml) names, as the layout stage wrote"
 
+# The ECO's routes are the patch's global and detailed route and those of
+# each routed repair round.
+ECO_CONGESTION = eco_groute_overflow congestion_eco_patch eco_groute_overflow_round_1 congestion_eco_patch_1 \
+                 eco_groute_overflow_round_2 congestion_eco_patch_2
+ECO_ROUTER     = eco_route_drc eco_patch_drc
+
 eco-check-route: $(ECO_BUILD)/final.odb
-	@$(ECO_MAKE) check-route
+	@FLOW_CHECK_CONGESTION="$(ECO_CONGESTION)" FLOW_CHECK_ROUTER="$(ECO_ROUTER)" $(ECO_MAKE) check-route
 
 eco-own-checks: eco-views
 	@failed=0; \
-	$(MAKE) --no-print-directory eco-frozen-file || { echo "own check failed on the ECO: eco-frozen-file"; failed=1; }; \
+	for check in eco-frozen-file eco-check-route; do \
+	    $(MAKE) --no-print-directory $$check || { echo "own check failed on the ECO: $$check"; failed=$$((failed + 1)); }; \
+	done; \
 	for check in $(ECO_OWN_CHECKS); do \
 	    $(ECO_MAKE) $$check POWER_BENCH="$(ECO_BENCH)" IR_PLACE_DEF=$(BUILD)/place.def \
 	        || { echo "own check failed on the ECO: $$check"; failed=$$((failed + 1)); }; \
 	done; \
 	echo "ECO own checks: $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# ---------------- Hop decisions under noise, over many seeds
+# The steady and detection runs of the ECO's bench, for thousands of
+# lines over 16 noise seeds, on the ECO's RTL and model and on release
+# 1.0's RTL and model with the same bench. The figures go to the folder's
+# tables; the target fails only when a run fails for another reason.
+NOISE        = $(ECO_BUILD)/hop_noise
+NOISE_SEEDS ?= 1-16
+NOISE_LINES ?= 2000
+NOISE_BENCH_MODELS = tests/power_clock_gate.v $(filter %_bist.v,$(SIM_MODELS))
+
+# $(call noise_bench,TREE) builds the bench of a source tree.
+noise_bench = verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module tfe_tb \
+                  -DFUNCTIONAL -Mdir $(1)/obj -o bench $(NOISE_BENCH_MODELS) \
+                  $$($(PYTHON_EXE) -c "import json; d = json.load(open('$(1)/design.json')); \
+                      print(' '.join(d['files'] + d['bench']['files']))") > $(1)/build.log 2>&1 \
+              || { tail -n 30 $(1)/build.log; exit 1; }
+
+eco-hop-noise: eco-sources
+	rm -rf $(NOISE) && mkdir -p $(NOISE)/release_1_1 $(NOISE)/release_1_0/src
+	cp $(ECO_SOURCES)/design.json $(NOISE)/release_1_1/
+	cp -r rtl tb design.json $(NOISE)/release_1_0/src/
+	patch -s -p1 -d $(NOISE)/release_1_0/src < eco/hop_score_bench.patch
+	$(PYTHON_EXE) -c "import json; path = '$(NOISE)/release_1_0/design.json'; \
+	    design = json.load(open('$(NOISE)/release_1_0/src/design.json')); prefix = '$(NOISE)/release_1_0/src/'; \
+	    design['files'] = [prefix + name for name in design['files']]; \
+	    design['bench']['files'] = [prefix + name for name in design['bench']['files']]; \
+	    json.dump(design, open(path, 'w'), indent=2)"
+	$(call noise_bench,$(NOISE)/release_1_1)
+	$(call noise_bench,$(NOISE)/release_1_0)
+	for release in release_1_1 release_1_0; do \
+	    $(PYTHON_EXE) scripts/hop_noise_runs.py --bench $(NOISE)/$$release/obj/bench --tree . \
+	        --seeds $(NOISE_SEEDS) --lines $(NOISE_LINES) --threads $(THREADS) > $(NOISE)/$$release.txt \
+	        || { cat $(NOISE)/$$release.txt; exit 1; }; \
+	    echo "== $$release"; cat $(NOISE)/$$release.txt; \
+	done
 
 # ---------------- Sign-off of the ECO
 signoff-eco: eco-finish

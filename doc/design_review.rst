@@ -114,8 +114,81 @@ T1    serious   With one mixer per lane the block hopped during steady      A ho
                 excitation at the first decision, when every candidate      entries for every usable candidate and for  histories in the steady phase, none hops
                 had one entry and the templates were still settling from    the one in use.
                 the priming line.
-T2    minor     Each score is the largest of 80 noisy entries, so a single  none yet. The margin or the scoring         open: with the steady phase 400 lines
-                large entry sets it. With strong AFE noise and a margin     statistic must change, which is a change    longer, the block and the model hopped
-                of 8, a steady phase can still hop after many decisions.    of the specification. A known weakness of   once, 380 lines after the history filled
-                                                                            release 1.0.
+T2    minor     Each score is the largest of 80 noisy entries, so a single  Release 1.1 sums 40 terms and scales the     closed in release 1.1: bench +test=steady, no
+                large entry sets it. With strong AFE noise and a margin     in-use score (section 4.8), as the review   hop at HOP_MARGIN 3, 2 and 1, failing on
+                of 8, a steady phase can still hop after many decisions.    of section 4 below worked out. A known      release 1.0; make eco-hop-noise, no false hop
+                                                                            weakness of release 1.0.                    at margins 2 and 3 over 16 seeds of 2,000
+                                                                                                                        decisions
+====  ========  ==========================================================  ==========================================  ==============================================
+
+4. Review of the hop decision change
+=====================================
+
+Release 1.1 changes the hop decision, as a functional ECO on release 1.0's layout. The plan of the change was read
+against the requirements, the released project and the sign-off command's documentation, and its findings are given
+in the following table.
+
+====  ========  ==========================================================  ==========================================  ==============================================
+id    severity  failing case                                                fix                                         covered by
+====  ========  ==========================================================  ==========================================  ==============================================
+E1    serious   Legalizing the new cells and the stock routed repair move   Every start cell is locked through each     sign-off frozen on the ECO: pins, pin order,
+                start cells and add clk_cfg balancing cells, which fail     legalization and marked dont-touch through  outline, placement and clock tree pass, with
+                the frozen placement and clock-tree items.                  each repair, and the ECO stage never        only the generated list of removed and added
+                                                                            balances clk_cfg.                           cells excepted
+E2    serious   A new field in reserved bits of CTRL with a non-zero reset  No field is added: the new rule is the      bench +test=steady and +test=detect write CTRL
+                value is overwritten by release 1.0 software's whole-word   only rule, so software written for 1.0      and HOP_MARGIN as whole words and get the new
+                writes.                                                     gets it with no write at all.               behaviour
+E3    serious   The in-use entry carries twice the noise power of the       The best score is doubled against the       bench +test=steady at HOP_MARGIN 3, 2 and 1
+                others, so a hop follows on most decisions at HOP_MARGIN 1  in-use score (section 4.8), and the score   with no hop, failing on release 1.0 at margin
+                and the reset value keeps only a factor of 2.               is a sum of 40 terms instead of the         2; make eco-hop-noise over 16 seeds
+                                                                            largest.
+E4    serious   A fault with fails = bench is caught by any failing run,    The fault reverts only the decision logic   sign-off faults on the ECO
+                so it shows nothing about the steady case.                  in the ECO's copy and names
+                                                                            bench:run/test=steady; the noise has its
+                                                                            own generator and seed.
+E5    serious   About 5,000 um2 is left under the utilization bound, which  Budget set at 5,000 um2 net; the pair       synthesis of the patched copy (hop controller
+                a new rule can exceed.                                      maximum stage and one tag stage go (46      alone 74,226 against 73,023 um2 before scan,
+                                                                            registers fewer), and only cones whose      4,895 against 4,690 cells, 711 against 752
+                                                                            function changed are replaced.              registers); layout +2,435 um2, 68.94% against
+                                                                                                                        69.0% in make check-layout
+====  ========  ==========================================================  ==========================================  ==============================================
+
+The change itself, with the specification's text and a first draft of the RTL and the model, was then read against
+the requirements and the rest of the specification, covering ordinary operation, limits and mode changes, the width
+of every sum and product, and the area budget. The draft already existed when the reading began, and the fix of H1
+went into the RTL and the model before the layout of release 1.1 was made. Its findings are given in the following table. The ready rule, the
+clearing of the in-use history, a line start, BIST or core reset in the middle of a pass, ties and full-scale entries
+at HOP_MARGIN 7 were found sound.
+
+====  ========  ==========================================================  ==========================================  ==============================================
+id    severity  failing case                                                fix                                         covered by
+====  ========  ==========================================================  ==========================================  ==============================================
+H1    serious   Stored powers are rounded down, so at low noise the halved  Each score starts at 20, half a step for    scripts/hop_rounding.py (runs/r11): no hop at
+                in-use difference reads louder than the others: at 20 LSB   each of its 40 terms (section 4.8).         margins 2 and 3, at most 2 in 4,000 at margin
+                rms the first draft hopped on 78% of decisions at margin                                                1, for mean entries of 0.14 to 100; bench
+                2, where release 1.0 hopped on 16%.                                                                     +test=steady
+H2    serious   The hop run of release 1.0 was sized for the largest        The hop run's tones change (350 on the      bench +test=hop passes on the ECO and on
+                entry: on the sum rule its tone did not hop within the      sense candidate, 30 on candidate 12); its   release 1.0
+                run.                                                        checks stay as they were.
+H3    minor     The specification did not say what each margin means under  Section 4.8 gives the threshold, says that  review of the text; scripts/hop_statistics.py
+                the new rule, and its statistics assume 23 competitors      margins 0 and 1 are not for steady use,
+                where 18 compete at the reset steps.                        and names the 18.
+H4    minor     A change of LISTEN_LINES, or smp_valid gaps that differ     Stated in section 4.6 with what software    open: no bench run changes LISTEN_LINES with
+                between two in-use windows, leaves excitation in the next   does; no logic change, because the ECO      HOP_EN set
+                in-use entry, which hops at any margin. Also in release     stays inside the hop controller.
+                1.0.
+H5    minor     No run reaches the new widths (38-bit scores, 46-bit        none yet.                                   open: a unit check of the comparison at full
+                product, a shift of 8) or equal sides of the comparison.                                                scale is not written
+H6    minor     The documents mixed the two releases.                       The specification opens with the release    review of the text
+                                                                            it describes and gives release 1.0's rule
+                                                                            only beside the new one; T2 below is
+                                                                            closed.
+H7    note      The margin copy and the compare register run on the free    Kept: the copy cut the path from the        sign-off slack on the ECO
+                clock, and the 46-bit comparison could be done in 38 bits.  register file that failed by 1.5 ns in the
+                                                                            first layout; four flops on the free clock
+                                                                            cost little.
+H8    note      A write for a frame does not stop the hop decided in the    Stated in section 8.                        review of the text
+                line before it. Also in release 1.0.
+H9    note      A candidate that is masked or excluded while in use stays   Stated in section 4.8.                      review of the text
+                in use. Also in release 1.0.
 ====  ========  ==========================================================  ==========================================  ==============================================

@@ -12,6 +12,10 @@ candidate frequencies, and moves the sense frequency to a quieter candidate at a
 everything that is seen at the ports and in the registers, to the cycle where the ports allow it. The plan gives the
 implementation.
 
+This edition describes release 1.1. Release 1.1 differs from release 1.0 only in the hop decision: the score and the
+hop condition of section 4.8, where the table and the text give release 1.0's rule beside it. Ports, registers,
+result words and all other behaviour are the same in both releases.
+
 1. Conventions
 ==============
 
@@ -271,7 +275,10 @@ M     windows to measure every candidate      schedule
 ====  ======================================  ==========================================================
 
 A mixer that measures the candidate in use takes the sense oscillator's sine and cosine in place of its own, so that
-a steady excitation gives the same sums in every such window.
+a steady excitation gives the same sums in every such window. That holds only between windows with the same number of
+valid samples and lines. A change of LISTEN_LINES, or smp_valid gaps that differ between two windows of the candidate
+in use, leaves part of the excitation in its next entry, which can make the block hop at any margin, in either
+release. Software that changes LISTEN_LINES with HOP_EN set should clear HOP_EN for 11 scans of the candidates.
 
 The power of a sum pair (X, Y) is
 
@@ -280,7 +287,9 @@ The power of a sum pair (X, Y) is
 which fits 32 bits. At the close of a complete window, each candidate k measured by mixer m gets the entry P(I, Q) of
 each lane, except the candidate in use. For that one, each lane keeps the sums (I', Q') of the previous complete
 window that measured it. If they exist, the entry is P(I - I', Q - Q'), which cancels the steady excitation, and
-otherwise no entry is written for it in this window. The sums of the window then become the previous ones.
+otherwise no entry is written for it in this window. The sums of the window then become the previous ones. Noise
+that is independent from window to window enters such an entry from both windows, with twice the power that it gives
+an entry of one window, and the hop decision allows for that from release 1.1 (section 4.8).
 
 4.7 Spectrum history
 --------------------
@@ -295,23 +304,71 @@ bits 63 to 32.
 ------------------
 
 A ranking pass starts at position 64 of every line and reads all 240 entries of every lane. A line start before it
-ends discards it. The pass computes, with the register values in effect during it:
+ends discards it. Each spectrum store returns the larger entry of its lane pair (lanes 2p and 2p + 1) for each
+address that the pass reads, and this pair value v(k, h, p) is what the pass sees of entry h of candidate k. The
+pass computes, with the register values in effect during it:
 
 =================  ==============================================================================================
 quantity           value
 =================  ==============================================================================================
-score(k)           the largest valid entry of candidate k over all eight lanes
+score(k)           20 plus the sum of v(k, h, p) over the valid entries h of candidate k and the four pairs p.
+                   Release 1.0: the largest v(k, h, p) over the same entries and pairs
 usable(k)          CAND_MASK bit k is set and candidate k is outside the excluded bands
 eligible(k)        usable(k), k is not the candidate in use, and k has a valid entry
 ready              every usable candidate other than the one in use has a full history of 10 valid entries, and so
                    has the one in use
 best               the eligible candidate with the lowest score, the lowest index on a tie
-hop                HOP_EN is set, ready holds, best exists, and score(best) x 2^HOP_MARGIN < score(in use)
+hop                HOP_EN is set, ready holds, best exists, and score(best) x 2^(HOP_MARGIN + 1) < score(in use).
+                   Release 1.0: score(best) x 2^HOP_MARGIN < score(in use)
 =================  ==============================================================================================
 
 A hop waits for full histories. A decision on them is not swayed by a single noisy window, nor by the learning
 transient after priming, which lasts a few times 2^k lines (k as in section 4.3) and is over by the time every
-candidate has 10 windows.
+candidate has 10 windows. A pair value is below 2^32, so a score is below 20 + 40 x (2^32 - 1) < 2^38 and the
+product in the hop condition below 2^46.
+
+The score is a sum, so that every compared candidate is judged on the same number of terms (40, since only full
+histories are compared) and its relative spread falls with their number. The in-use candidate's entries are powers of
+the difference of two windows (section 4.6). Under noise that is independent from window to window, the difference
+carries twice the noise power of a single window, so the extra factor of 2 in the hop condition puts the in-use score
+on the scale of the others. Every stored power is rounded down, which takes half a step off each term on average and
+more, relatively, off the quieter candidates. The 20 puts back half a step for each of the 40 terms, so that small
+powers keep their ratio. Without it, at a mean entry below about 3, the halved in-use score read above the others and
+the block hopped on most decisions at the reset margin.
+
+The figures below hold under white AFE noise, equal on every lane and candidate, with each window sum a complex
+Gaussian and entries well above their rounding. A decision is taken on a full history that no other decision shares.
+A rise of F in the noise power of the candidate in use, against all others, is detected after the given number of new
+in-use entries. With M listen mixers each candidate gets one entry every 24 / M windows, rounded up. The following
+table gives the chance that one decision hops under equal noise, and the entries needed to detect a rise, as median
+and 99th percentile.
+
+======  ========================  ========================  ==================  ==================
+margin  false hop, release 1.0    false hop, release 1.1    F = 8, 1.0 / 1.1    F = 16, 1.0 / 1.1
+======  ========================  ========================  ==================  ==================
+0       1.0                       0.93                      \-                  \-
+1       0.94                      1.4 x 10^-3               \-                  \-
+2       0.16                      5 x 10^-13                1, 2 / 4, 6         1, 1 / 2, 4
+3       6 x 10^-4                 1 x 10^-27                2, 4 / 8, 16        1, 2 / 5, 7
+======  ========================  ========================  ==================  ==================
+
+The figures take all 23 other candidates as competitors. With the reset values of CAND_STEP, candidates 1, 6, 11, 16
+and 21 lie in excluded bands at every LEARN_SHIFT, so 18 compete and the false-hop figures are lower still. Decisions
+on consecutive lines share most of their entries, so these are not rates per second. With the powers rounded as the
+stores round them and the 20 added, equal noise with mean entries from 0.14 to 100 gave no hop at HOP_MARGIN 2 and 3,
+and at most 2 in 4,000 decisions at HOP_MARGIN 1, at each level.
+
+In release 1.1 a hop needs the in-use candidate's noise to exceed about 0.8 x 2^HOP_MARGIN times the best
+candidate's, the 0.8 being the shortfall of the lowest of 23 sums. HOP_MARGIN 0 hops whenever another candidate reads
+quieter, so under equal noise it hops on most decisions in either release, and HOP_MARGIN 1 still hops on about one
+decision in a thousand. Neither is meant for steady use. The reset value 2 detects a rise of 8 within 6 in-use entries
+in 99% of cases, about 144 windows at M = 1, and HOP_MARGIN 3 does not detect a rise below about 6.3. Release 1.0
+detected sooner, because one loud entry set its score, and for the same reason hopped on noise: at its reset value on
+16% of decisions.
+
+The in-use candidate stays in use while it is masked or excluded, since only eligible candidates are ranked and the
+rule compares them with it. Software that masks it should also move SENSE_INIT and reset the core, or leave a margin
+low enough for a quieter candidate to win. This holds in both releases.
 
 A candidate is in an excluded band when its step lies less than 2^(15-k) from a multiple of 32768, the line rate in
 step units, where k is LEARN_SHIFT + 1. The learner removes any signal that repeats with the line. At the band's edge
@@ -476,7 +533,10 @@ read on one store                       returns the word as it stands after ever
                                         stalls while a write or an AXI4-Lite read holds the store.
 BIST and the datapath                   BIST owns the macros from its start to its end (section 5).
 register write and the frame start      a write that took effect before the shadow load is used from that frame
-                                        start, and one at or after it from the next (section 7.1).
+                                        start, and one at or after it from the next (section 7.1). The hop at a
+                                        frame start was decided in the line before it, with the values of the
+                                        frame before, so clearing HOP_EN or the best candidate's CAND_MASK bit for
+                                        that frame does not stop it.
 two writes to one register              they take effect in the order of their AXI4-Lite responses.
 AXI4-Lite read and write of one         reads and writes are handled independently. A read whose address is
 register                                accepted at the edge at which a write takes effect returns the new value.

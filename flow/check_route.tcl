@@ -37,8 +37,13 @@ proc judge {key failed text} {
 # ---------------- Global-route overflow
 # Each global route, first on the placed design, then after repair on
 # its wires and after the routed repair, writes a congestion report that
-# lists every tile edge over its adjusted capacity.
-foreach {key name} {flow_groute_overflow congestion flow_groute_overflow_repair congestion_repair flow_groute_overflow_eco congestion_eco} {
+# lists every tile edge over its adjusted capacity. Another flow names
+# its own reports in the environment.
+set congestion_reports {flow_groute_overflow congestion flow_groute_overflow_repair congestion_repair flow_groute_overflow_eco congestion_eco}
+if {[info exists ::env(FLOW_CHECK_CONGESTION)]} {
+    set congestion_reports $::env(FLOW_CHECK_CONGESTION)
+}
+foreach {key name} $congestion_reports {
     set report $build/reports/$name.rpt
     if {![file exists $report]} {
         puts "Check $key: FAIL, $report is missing"
@@ -57,7 +62,11 @@ foreach {key name} {flow_groute_overflow congestion flow_groute_overflow_repair 
 }
 
 # ---------------- Router violations
-foreach {key name} {flow_route_drc droute_drc flow_eco_drc eco_drc} {
+set router_reports {flow_route_drc droute_drc flow_eco_drc eco_drc}
+if {[info exists ::env(FLOW_CHECK_ROUTER)]} {
+    set router_reports $::env(FLOW_CHECK_ROUTER)
+}
+foreach {key name} $router_reports {
     set report $build/reports/$name.rpt
     if {![file exists $report]} {
         puts "Check $key: FAIL, $report is missing"

@@ -383,11 +383,25 @@ foreach net [$block getNets] {
     }
 }
 
-file delete -force $build/reports/congestion_eco_patch.rpt
-global_route -end_incremental -congestion_report_file $build/reports/congestion_eco_patch.rpt
-if {![file exists $build/reports/congestion_eco_patch.rpt]} {
-    close [open $build/reports/congestion_eco_patch.rpt w]
+# Each global route writes its congestion report anew, and only where it
+# leaves tile edges over their capacity, so an empty report stands for
+# none. Markers of an earlier route are dropped first, since the router
+# would write them again as its own.
+proc eco_global_route {name} {
+    global build
+    set category [[ord::get_db_block] findMarkerCategory "Global route"]
+    if {$category ne "NULL"} {
+        odb::dbMarkerCategory_destroy $category
+    }
+    set report $build/reports/$name.rpt
+    file delete -force $report
+    global_route -end_incremental -congestion_report_file $report
+    if {![file exists $report]} {
+        close [open $report w]
+    }
 }
+
+eco_global_route congestion_eco_patch
 
 # ---------------- Route
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
@@ -421,8 +435,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
             dict set touched [$net getName] 1
         }
     }
-    file delete -force $build/reports/congestion_eco_patch_$round.rpt
-    global_route -end_incremental -congestion_report_file $build/reports/congestion_eco_patch_$round.rpt
+    eco_global_route congestion_eco_patch_$round
     detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
         -output_drc $build/reports/eco_patch_drc.rpt -verbose 1
 }
