@@ -20,7 +20,7 @@ ECO_MAKE     = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_
                $(addprefix -o $(ECO_BUILD)/,$(ECO_MADE))
 
 .PHONY: eco-sources eco-synth eco-layout eco-finish eco-views eco-own-checks eco-frozen-file eco-check-route \
-        eco-hop-noise signoff-eco
+        eco-timing eco-hop-noise signoff-eco
 
 # The sub-make on the ECO's folder takes release 1.0's stage rules only.
 ifneq ($(BUILD),$(ECO_BUILD))
@@ -116,6 +116,9 @@ eco-frozen-file: $(ECO_BUILD)/final.odb
 ECO_CONGESTION = eco_groute_overflow congestion_eco_patch eco_groute_overflow_round_1 congestion_eco_patch_1 \
                  eco_groute_overflow_round_2 congestion_eco_patch_2
 ECO_ROUTER     = eco_route_drc eco_patch_drc
+
+eco-timing: eco-finish
+	@$(ECO_MAKE) timing
 
 eco-check-route: $(ECO_BUILD)/final.odb
 	@FLOW_CHECK_CONGESTION="$(ECO_CONGESTION)" FLOW_CHECK_ROUTER="$(ECO_ROUTER)" $(ECO_MAKE) check-route

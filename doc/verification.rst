@@ -313,3 +313,64 @@ The model check is built and run alone:
 
    verilator --binary --timing -j 4 --top-module model_schedule_tb tb/tfe_model.sv tests/model_schedule_tb.sv
    obj_dir/Vmodel_schedule_tb
+
+10. Release 1.1
+===============
+
+Release 1.1 changes the hop decision (the interface specification, section 4.8). Its RTL, model and bench are release
+1.0's with the patches in ``eco/`` applied to a copy in the ECO's build folder, so that release 1.0's sources stay as
+they are. Everything above holds for both releases, except where this section says otherwise.
+
+10.1 AFE noise
+--------------
+
+The bench of release 1.1 adds white AFE noise, uniform within plus and minus ``noise_span`` LSB (1000 in the new
+runs), independent on every lane and in every cycle. It has its own xorshift generator and seed (``+noise_seed=N``,
+default 0x13579BDF), drawn once per lane in every cycle whether the noise is on or not, so that no change elsewhere in
+the bench moves it. The runs of release 1.0 leave it off and draw exactly what they drew before.
+
+10.2 Runs
+---------
+
+The two runs that release 1.1 adds are given in the following table. Both set HOP_EN, LISTEN_LINES = SENSE_LINES = 0
+and a frame start at every line, so that every line is a decision, and write every register as a whole word, as
+software for release 1.0 does.
+
+==========  ==========================================================================================================
+run         checks
+==========  ==========================================================================================================
+steady      steady excitation on candidate 2 with the white noise. From the first decision on full histories, 12
+            decisions at each of HOP_MARGIN 3, 2 and 1 must not hop, and HOP_COUNT must stay 0. Then HOP_MARGIN 0, at
+            which the rule allows a hop under equal noise; the run compares it with the model and prints the hops.
+            Prints ``STEADY margin M decisions D hops H``. Release 1.0's RTL and model fail it at margin 2.
+detect      the same, at HOP_MARGIN 2, and then a narrow-band noise on the candidate in use: a tone at its step whose
+            phase is drawn anew on every lane at every line start. Its measured factor over the quietest other
+            candidate is printed (44 with the default seed). The block must hop within 50 listen windows of the rise
+            and not before it. It hops after 26: two new in-use entries, the first of which spans the rise, and the
+            pass after the second. Release 1.0 hops 2 windows after the rise with 11 of 16 noise seeds and before it with
+            the other 5, the default seed among them, which fails the run.
+==========  ==========================================================================================================
+
+The hop run's tones change for release 1.1: 350 in place of 150 on the sense candidate and 30 in place of 60 on
+candidate 12. The summed score needs the louder tone to hop on the first new in-use entry, and the quieter second tone
+keeps candidate 12 the quietest eligible one while the excluded candidates 6 and 9 are louder. Its checks are
+unchanged, and it passes on both releases.
+
+The fault ``eco/faults/decision_release_1_0.patch`` puts release 1.0's largest-value score and unscaled comparison
+into the copy of the hop controller and keeps its ports and pipeline. The sign-off command's fault check requires it to
+fail ``bench:run/test=steady``.
+
+10.3 Statistics over many seeds
+-------------------------------
+
+``make eco-hop-noise`` builds the bench twice, once with release 1.1's RTL and model and once with release 1.0's, both
+with release 1.1's bench, and runs the steady case for 2,000 decisions at each margin and the detection case, for 16
+noise seeds each (``scripts/hop_noise_runs.py``). Its figures are in the record of run r11. The white-noise model of
+the specification's table is computed by ``scripts/hop_statistics.py`` (Monte Carlo, with tilted sampling for the
+smallest chances), and the effect of the stores' rounding by ``scripts/hop_rounding.py``.
+
+10.4 What is not covered
+------------------------
+
+No run exercises the new widths at full scale (a 38-bit score, the shift by 8, equal sides of the comparison), and no
+run changes LISTEN_LINES with HOP_EN set (review rows H4 and H5).
