@@ -511,3 +511,34 @@ surviving mutants                 two, both proved equivalent at module level at
                                   test-mode case of the spectrum store rests on reasoning (the testbench and
                                   model document, section 7).
 ================================  ===========================================================================
+
+12. Release 1.1
+===============
+
+Release 1.1 changes only the hop decision (the interface specification, section 4.8), as a functional ECO on release
+1.0's routed layout. The outline, the pins and their order, the supply grid and taps, the placement of every cell
+that the ECO kept, and the clock trees stay as they are. The changes that the chip sees are given in the following
+table.
+
+================================  ===========================================================================
+item                              release 1.1 against release 1.0
+================================  ===========================================================================
+ports, pin order, outline, LEF    unchanged; the LEF is the same file byte for byte
+register map                      unchanged, with every reset value. No field is added; software written
+                                  for release 1.0 gets the new decision with no write.
+hop behaviour                     a steady block no longer hops on noise at HOP_MARGIN 2 (the reset value)
+                                  or 3; a rise of the in-use candidate's noise is detected some windows
+                                  later than in release 1.0 (the interface specification, section 4.8)
+scan chains                       chains 13, 14 and 15 hold 1308, 1315 and 1327 flops (1331, 1330 and
+                                  1331 before); the others are unchanged. 20,750 scan flops in all.
+netlist, GDS, SPEF                new views of the ECO's layout
+Liberty                           new views. The clock-to-output is that of release 1.0 (2.130 ns late
+                                  at the slow corner); the minimum clk_core period grows from 6.105 to
+                                  6.144 ns at the slow corner and from 3.794 to 3.886 ns at the typical
+constraints by mode               the same budgets and clocks. The register whose clock pin stands for the
+                                  mean clock arrival of the port budgets is another one (section 8.3)
+power, drop, taps                 see the record of run r11; within 0.1% of release 1.0
+================================  ===========================================================================
+
+``make eco-views`` writes the views of release 1.1 into ``views/`` of the ECO's build folder, with their own
+manifest.

@@ -333,7 +333,7 @@ check layers [expr {![llength $high] && [lindex [split $signal_layers -] end] eq
 # ------------------------------------------------------------------
 
 # Each tap that sign-off feeds must lie on a TopMetal2 shape of its net.
-set config_file [expr {[info exists ::env(FLOW_CHECK_CONFIG)] ? $::env(FLOW_CHECK_CONFIG) : "signoff/tfe.toml"}]
+set config_file [expr {[info exists ::env(FLOW_CHECK_CONFIG)] ? $::env(FLOW_CHECK_CONFIG) : "signoff/tfe.block.toml"}]
 set file [open $config_file]
 set config [read $file]
 close $file
