@@ -15,3 +15,19 @@ tfe,setup_slack_ns,0.113705
 tfe,synth_cells,110856
 tfe,timed_endpoints,173139
 tfe,wire_length_um,8.44615e+06
+tfe-eco,bench_cycles,37688
+tfe-eco,bench_sample_msps,1280
+tfe-eco,bench_virus_mean_abs_residual,2727
+tfe-eco,cell_area_um2,2.45373e+06
+tfe-eco,core_area_um2,5.24861e+06
+tfe-eco,die_area_um2,5.35001e+06
+tfe-eco,excepted_endpoints,26
+tfe-eco,exceptions,16
+tfe-eco,hold_slack_ns,0.053349
+tfe-eco,max_delays_ns,18.75
+tfe-eco,period_ns,6.25
+tfe-eco,power_mw,299.563
+tfe-eco,setup_slack_ns,0.113461
+tfe-eco,synth_cells,110683
+tfe-eco,timed_endpoints,172811
+tfe-eco,wire_length_um,8.4643e+06
