@@ -14,7 +14,7 @@ diff -ruN a/design.json b/design.json
    "spec": "doc/interface.rst",
 diff -ruN a/tb/tfe_tb.sv b/tb/tfe_tb.sv
 --- a/tb/tfe_tb.sv	2026-12-24 13:02:37.783591068 +0000
-+++ b/tb/tfe_tb.sv	2026-12-24 13:02:37.787139832 +0000
++++ b/tb/tfe_tb.sv	2026-12-24 14:50:02.780516517 +0000
 @@ -367,6 +367,17 @@
    logic [7:0] exc_history [8];
    int unsigned seed       = 32'h2468_ACE1;
@@ -126,7 +126,7 @@ diff -ruN a/tb/tfe_tb.sv b/tb/tfe_tb.sv
      tone2_step = step_of(12) + 300;
      wait_line(panel_line + ready_lines + 21);
      peek(ADDR_HOP_COUNT);
-@@ -2130,6 +2168,300 @@
+@@ -2130,6 +2168,308 @@
        fail($sformatf("%0d hops in all, expected 2", exc_hop_pulses));
    endtask
  
@@ -283,7 +283,7 @@ diff -ruN a/tb/tfe_tb.sv b/tb/tfe_tb.sv
 +      fail("steady run needs a margin and at least two decisions");
 +      return;
 +    end
-+    cycle_limit = longint'(LINE_LENGTH) * (first_decision_line() + steady_margins.size() * steady_decisions + 4);
++    cycle_limit = longint'(LINE_LENGTH) * (first_decision_line() + steady_margins.size() * steady_decisions + 16);
 +    noisy_panel(steady_margins[0]);
 +
 +    // Margin writes in line L count from the frame start of line L + 2
@@ -308,6 +308,14 @@ diff -ruN a/tb/tfe_tb.sv b/tb/tfe_tb.sv
 +    wait_position(40);
 +    read_reg(ADDR_HOP_COUNT, value);
 +    phase_hop_count.push_back(value);
++
++    // The first history entry of every candidate on every lane, against the
++    // model, under the noise
++    for (int l = 0; l < LANES; l++) begin
++      write_reg(ADDR_SPEC_LANE, 32'(l));
++      for (int e = 0; e < CANDIDATES; e++)
++        peek(ADDR_SPECTRUM + 12'(4 * e));
++    end
 +  endtask
 +
 +  function automatic void report_steady();
@@ -427,7 +435,7 @@ diff -ruN a/tb/tfe_tb.sv b/tb/tfe_tb.sv
    task automatic run_axi();
      setup_t s;
      access_t a;
-@@ -2517,6 +2849,8 @@
+@@ -2517,6 +2857,8 @@
      rst_core_n = 1;
      wait_cycles(8);
      check_reset_values();
@@ -436,7 +444,7 @@ diff -ruN a/tb/tfe_tb.sv b/tb/tfe_tb.sv
  
      case (test_name)
        "workload":   run_workload();
-@@ -2529,6 +2863,8 @@
+@@ -2529,6 +2871,8 @@
        "egress":     run_egress();
        "axi":        run_axi();
        "difference": run_difference();
