@@ -504,9 +504,9 @@ flow extraction                   the flow's slack differs from sign-off's by up
 worst setup path                  +0.114 ns at the slow corner (run r09), from the res_ready pin into the
                                   egress output register within its 3.1 ns input budget. The spectrum
                                   macro read is within 1 ps of it (section 3.3).
-hop decision                      a score is the largest of 80 noisy entries, and a longer steady phase
-                                  hopped once in the bench (the plan review, finding T2). A fix needs a
-                                  change of the specification.
+hop decision                      in release 1.0 a score is the largest of 80 noisy entries, and a longer
+                                  steady phase hopped once in the bench (the plan review, finding T2).
+                                  Release 1.1 changes the score (section 12).
 surviving mutants                 two, both proved equivalent at module level at LISTEN_MIXERS = 1. The
                                   test-mode case of the spectrum store rests on reasoning (the testbench and
                                   model document, section 7).
@@ -537,7 +537,11 @@ Liberty                           new views. The clock-to-output is that of rele
                                   6.144 ns at the slow corner and from 3.794 to 3.886 ns at the typical
 constraints by mode               the same budgets and clocks. The register whose clock pin stands for the
                                   mean clock arrival of the port budgets is another one (section 8.3)
-power, drop, taps                 see the record of run r11; within 0.1% of release 1.0
+power, drop, taps                 299.6 mW on the virus (299.8 before); 13.70 mV on VDD and 14.96 mV on
+                                  VSS at 1.25 times the virus, with the same tap currents within 0.2 mA
+                                  (run r11)
+timing                            setup +0.113 ns at the slow corner, hold +0.053 ns at the fast one, the
+                                  same paths as release 1.0 (run r11)
 ================================  ===========================================================================
 
 ``make eco-views`` writes the views of release 1.1 into ``views/`` of the ECO's build folder, with their own

@@ -37,4 +37,6 @@ r09  4fd93df  route      +0.106    0.00      +0.060     0         0    after rou
 r09  4fd93df  sign-off   +0.114    0.00      +0.053               0    timing, layout only   r09_clock_spread.rst
 r10  72a0722  sign-off   +0.114    0.00      +0.053               0    110,856 cells synth.  r10_release.rst
 r10  a5f28b9  release    +0.114    0.00      +0.053               0    release 1.0           r10_release.rst
+r11  70cd524  ECO route  +0.103    0.00      +0.060     0         0    flow, after 2 rounds  r11_eco.rst
+r11  70cd524  sign-off   +0.113    0.00      +0.053               0    110,683 cells synth.  r11_eco.rst
 ===  =======  =========  ========  ========  =========  ========  ===  ====================  ===============================

@@ -10,7 +10,57 @@ candidate frequencies, and hops to a quieter candidate at a frame boundary. It i
 
 The picture is the final layout of release 1.0 (run r10) without the power grid: the template columns of the four
 lane pairs in the south, each pair's north part with its spectrum column, the register and control spine on the west
-and the south strip with the pin registers and the egress queue, each region in its own colour.
+and the south strip with the pin registers and the egress queue, each region in its own colour. Release 1.1 changes
+cells of the hop controller in the west spine only (`runs/r11/eco_area.png`).
+
+## Release 1.1
+
+Release 1.1 is commit @COMMIT@, run r11 (`runs/r11_eco.rst`). It changes only the hop decision, as a functional ECO
+on release 1.0's routed layout. Each score is now 20 plus the sum of the 40 pair values of a full history, and the
+in-use candidate, whose entries are differences of two windows with twice the noise power, hops away only when it
+reads more than 2^(HOP_MARGIN + 1) times the best candidate (the interface specification, section 4.8). Release 1.0's
+score was the largest entry, and under equal white noise it hopped on 16% of decisions at the reset margin (review row
+T2, closed by this release). Ports, pins, registers and their reset values are unchanged.
+
+Release 1.0's RTL, bench and scripts stay as they are, and `make` still rebuilds its final DEF (MD5 5311168f). The
+patches in `eco/` are applied to a copy of the sources in `build/tfe-eco`, which is synthesized, and the layout stage
+`flow/eco_patch.tcl` edits release 1.0's final database: `scripts/eco_patch.py` finds the register cones whose function
+changed, the stage takes out their 1,163 gates and 104 registers, puts in 1,636 new gates, gives the 63 added
+registers the places, clock leaves and scan positions of removed ones, and places, repairs and routes the new cells
+with every other cell locked. `signoff/tfe_eco.toml` signs the result off with the same locked limits and a
+`[frozen]` table against release 1.0's final DEF. Its final DEF (MD5 5d35b675) came out the same from a clean clone.
+
+`signoff run signoff/tfe_eco.toml --record` printed
+
+    SIGNOFF PASS tfe-eco: 31 passed; not applicable: rebuilt, levels, record
+
+and the release run @RELEASE_LINE@ The own checks of the ECO's layout (`make eco-own-checks`) all passed.
+
+| figure | release 1.0 (r10) | release 1.1 (r11) |
+|---|---|---|
+| setup, slow corner, max RC | +0.114 ns | +0.113 ns |
+| hold, fast corner, min RC | +0.053 ns | +0.053 ns |
+| setup in shift, slow | +4.603 ns | +4.603 ns |
+| placed cells, utilization | 141,589, 68.89% | 142,031, 68.94% (bound 69.0%) |
+| power on the virus | 299.8 mW | 299.6 mW |
+| drop at 1.25 times the virus | 13.70 mV VDD, 14.96 mV VSS | 13.70 mV VDD, 14.96 mV VSS |
+| frozen against release 1.0 | | pins, pin order, outline, placement and clock tree kept; 1,710 cells added, 1,268 removed, 0 resized or moved, 3,480 nets rerouted |
+| false hops at HOP_MARGIN 2, bench, 16 seeds | 29 in 24,767 decisions | 0 in 32,000 |
+| false hops at HOP_MARGIN 1 | 124 in 1,723 | 2 in 31,496 |
+| detection of a rise of about 36 times at margin 2 | 2 windows, or a hop before the rise (5 of 16 seeds) | 26 windows, every seed |
+| scan chains | 16, 1330 or 1331 flops | 16; chains 13 to 15 hold 1308, 1315 and 1327 |
+
+Known weaknesses of release 1.1:
+
+- HOP_MARGIN 1 still makes about one false hop in 16,000 decisions on the bench, and HOP_MARGIN 3 does not detect a
+  rise below about 6.3 times; the reset value 2 does both (section 4.8).
+- A change of LISTEN_LINES, or smp_valid gaps that differ between two in-use windows, can make the block hop at any
+  margin, as in release 1.0 (review row H4); no run covers it.
+- No run exercises the new widths of the score and the comparison at full scale (review row H5).
+- The fresh reading of the change began after a first draft of its RTL existed (section 4 of the review table).
+- Release 1.0 was not signed off again with the split configuration; its final DEF was rebuilt unchanged from a clean
+  clone and the command's function checks passed on it there.
+- The weaknesses of release 1.0 below other than T2 hold for release 1.1 too.
 
 ## Release 1.0
 
@@ -70,7 +120,7 @@ middle of its bounds. Their IR maps, before and after, are in `runs/r07`, `runs/
 Known weaknesses of release 1.0:
 
 - Each hop score is the largest of 80 noisy entries, and a steady phase 400 lines longer than the hop run's hopped
-  once in a probe (review row T2); the score or margin needs a change of the specification.
+  once in a probe (review row T2). Release 1.1 changes the score.
 - After the local straps and the clock spreading, hot spots H4 and H5 stand 0.23 and 0.07 mV over the 1 mV rule, and
   five more squares up to 0.62 mV over it, all under 13.5 mV of drop at 1.25 times the virus. Denser straps
   overflowed global routing, so they were not taken further.
@@ -94,7 +144,8 @@ Known weaknesses of release 1.0:
 | `flow/` | the Tcl layout flow, one file per stage |
 | `scripts/` | checks, pictures, IR maps, the views manifest |
 | `tools/` | everything that names the tools; see `tools/README.rst` |
-| `signoff/` | sign-off configuration and locked limits |
+| `signoff/` | sign-off configurations of both releases and the locked limits |
+| `eco/` | release 1.1's patches to the RTL, model and bench, and its fault |
 | `doc/` | interface specification, plan, review table, verification, integration datasheet |
 | `runs/` | table of runs and the records of those that decided something |
 
@@ -109,7 +160,10 @@ elsewhere.
     make eco              # repair on the routed and extracted layout
     make finish views     # GDS, the hand-off views with the virus activity and the manifest
     make check-floorplan  # floorplan, scan and layer targets on the placed design
-    make signoff          # the full sign-off run, then every own check
+    make signoff          # the full sign-off run, then every own check, for release 1.0 and then release 1.1
+    make eco-finish       # release 1.1: patched sources, their synthesis and the ECO on release 1.0's layout
+    make eco-own-checks   # the own checks on the ECO's layout, after its sign-off run
+    make eco-hop-noise    # steady and detection cases over 16 noise seeds, on both releases
     make ir-maps          # IR maps and tables of the sign-off run at 1.25 times the virus
     make timing           # worst paths and clock transfers of each mode at each corner
 
@@ -117,12 +171,15 @@ The test command is
 
     make ci
 
-which runs the sign-off command's lock, design, bench, mutant and coverage checks, the four-state reset check, the
-model's candidate schedule and the formal proofs of the two surviving mutants with their fault run, then the full flow
-to GDS with its landing check (router violations, global-route overflow and slack on extracted wires), the floorplan
-check and the early sign-off run, and then the own checks of the final layout: equivalence, scan shift with its
-cut-chain fault, gate-level BIST, layout and clock-tree figures, and the hand-off views with their check. `make
-signoff` runs the full sign-off command and then all own checks (`make own-checks`), which add the
+which runs the sign-off command's lock, design, bench, mutant and coverage checks for both releases (release 1.1's on
+its patched copy), the four-state reset check, the model's candidate schedule and the formal proofs of the two
+surviving mutants with their fault run, then the full flow to GDS with its landing check (router violations,
+global-route overflow and slack on extracted wires), the floorplan check and the early sign-off run, then release
+1.1's ECO stage with its frozen-table and route checks and the command's frozen check, and then the own checks of
+release 1.0's final layout: equivalence, scan shift with its cut-chain fault, gate-level BIST, layout and clock-tree
+figures, and the hand-off views with their check. `make signoff` runs the full sign-off command and then all own
+checks (`make own-checks`) for release 1.0, and then the same for release 1.1 (`make signoff-eco`), which adds the
 virus-to-workload power ratio on the final netlist and the IR maps with their fault run; the power ratio's gate-level
-build takes about half an hour, so CI leaves it out. `make images` draws the layout, the global-route congestion map
+build takes about half an hour, so CI leaves it out, and the ECO's full sign-off and own checks are left to `make
+signoff`. `make images` draws the layout, the global-route congestion map
 and the clk_core tree.
