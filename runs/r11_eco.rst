@@ -45,6 +45,11 @@ gates removed from the released layout     1,163
 gates added from the patched synthesis     1,636
 =========================================  =========
 
+At synthesis of the patched copy the hop controller alone holds 4,895 cells and 711 registers in 74,226 um2, against
+4,690 cells, 752 registers and 73,023 um2 for release 1.0 (plain flops, before the scan swap, which adds about 15 um2
+a register). The whole block has 110,683 cells and 20,750 registers after synthesis, against 110,856 and 20,791. On
+the layout the cell area grows by 2,435 um2, against a budget of 5,000 um2, to 68.94% of the core.
+
 The new gates start at the mean place of their neighbours and are spread by timing-driven global placement,
 legalized and annealed, with every start cell locked. Repair before routing may only size the new cells and buffer
 changed nets, with every start cell and unchanged net marked dont-touch, and so may each of two rounds on the routed,
@@ -158,5 +163,6 @@ and before it with 5. A hop clears the histories, so release 1.0 had fewer decis
 - No run exercises the new widths at full scale or changes LISTEN_LINES with HOP_EN set (review rows H4 and H5).
 - HOP_MARGIN 1 still makes about one false hop in 16,000 decisions on the bench, and HOP_MARGIN 3 does not detect a
   rise below about 6.3 times.
-- Release 1.0 was not signed off again in this run. Its final DEF was rebuilt unchanged from a clean clone, and the
-  command's function checks passed on it in that clone with the split configuration.
+- Release 1.0 was not signed off again in this run. Read with a TOML reader, ``tfe.toml`` and ``tfe.block.toml``
+  together hold exactly the keys and values of release 1.0's ``tfe.toml``. Its final DEF was rebuilt unchanged from
+  a clean clone, and the command's function checks passed on it in that clone with the split configuration.

@@ -58,8 +58,9 @@ Known weaknesses of release 1.1:
   margin, as in release 1.0 (review row H4); no run covers it.
 - No run exercises the new widths of the score and the comparison at full scale (review row H5).
 - The fresh reading of the change began after a first draft of its RTL existed (section 4 of the review table).
-- Release 1.0 was not signed off again with the split configuration; its final DEF was rebuilt unchanged from a clean
-  clone and the command's function checks passed on it there.
+- Release 1.0 was not signed off again with the split configuration. Read with a TOML reader, `tfe.toml` and
+  `tfe.block.toml` together hold exactly the keys and values of release 1.0's `tfe.toml`, its final DEF was rebuilt
+  unchanged from a clean clone, and the command's function checks passed on it there.
 - The weaknesses of release 1.0 below other than T2 hold for release 1.1 too.
 
 ## Release 1.0
