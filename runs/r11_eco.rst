@@ -83,7 +83,8 @@ new cells red, new registers blue, removed cells outlined in green).
 
 The frozen check found no change of pins, pin order, outline, placement or clock tree outside the generated list
 ``signoff/tfe_eco.frozen.toml`` (1,331 names). Its figures are 1,710 cells added, 1,268 removed, 0 resized, 0 moved
-and 3,480 nets rerouted. The fault that puts release 1.0's decision into the copy was caught by
+and 3,480 nets rerouted. The patch itself touched 2,096 nets; the router also reroutes neighbours of the nets that
+it routes anew. The fault that puts release 1.0's decision into the copy was caught by
 ``bench:run/test=steady``. The mutant draw left mutant 6 (a residual bit stuck in lane 6's listen mixer) alive, which
 release 1.0's hop run had caught; the steady run now reads every lane's entries, and catches it in a rebuilt mutant
 bench. The release run is section 6.
