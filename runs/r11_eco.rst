@@ -155,7 +155,23 @@ and before it with 5. A hop clears the histories, so release 1.0 had fewer decis
 6. Release run
 ==============
 
-@RELEASE@
+``signoff run signoff/tfe_eco.toml --release`` on commit e314365, which adds the steady run's entry reads to the
+bench after the record, printed
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 249 s
+   PASS  frozen       6 of 6 items passed, 657 s
+   PASS  slack        57 of 57 items passed, 522 s
+   PASS  drc          3 of 3 items passed, 1611 s
+   PASS  mutants      2 of 2 items passed, 1720 s
+   PASS  faults       1 of 1 items passed, 187 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS tfe-eco: 32 passed; not applicable: rebuilt, levels
+
+with nothing open. The mutant draw caught 29 of 30 (survivor 24, as in release 1.0) and 19 of 20 in control logic
+(survivor 102, as in release 1.0); mutant 6 is caught now. The views of release 1.1 were made again at commit
+9dc3e24, labelled run r11, and passed their check.
 
 7. What failed or went unchecked
 ================================
