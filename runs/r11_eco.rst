@@ -152,6 +152,11 @@ margin    release 1.0, false hops        release 1.1, false hops
 Release 1.1 detected the rise after 26 windows with every seed; release 1.0 hopped 2 windows after it with 11 seeds
 and before it with 5. A hop clears the histories, so release 1.0 had fewer decisions on full histories.
 
+``make ci``, the test command, ran from a clean clone of commit 9dc3e24 into an empty build folder with an empty
+HOME and printed ``ci: 23 passed, 0 failed`` after about 35 minutes. It rebuilt release 1.0's final DEF (5311168f),
+the ECO's (5d35b675) and the same frozen table. An earlier local run, on commit 70cd524, had found the floorplan
+check's taps missing after the split of the configuration (fixed in 3e42a71).
+
 6. Release run
 ==============
 
