@@ -15,8 +15,8 @@ cells of the hop controller in the west spine only (`runs/r11/eco_area.png`).
 
 ## Release 1.1
 
-Release 1.1 is commit e314365, run r11 (`runs/r11_eco.rst`); later commits change only its records and documents. It changes only the hop decision, as a functional ECO
-on release 1.0's routed layout. Each score is now 20 plus the sum of the 40 pair values of a full history, and the
+Release 1.1 is commit e314365, run r11 (`runs/r11_eco.rst`); later commits change only its records and documents.
+It changes only the hop decision, as a functional ECO on release 1.0's routed layout. Each score is now 20 plus the sum of the 40 pair values of a full history, and the
 in-use candidate, whose entries are differences of two windows with twice the noise power, hops away only when it
 reads more than 2^(HOP_MARGIN + 1) times the best candidate (the interface specification, section 4.8). Release 1.0's
 score was the largest entry, and under equal white noise it hopped on 16% of decisions at the reset margin (review row
@@ -38,7 +38,9 @@ and `signoff run signoff/tfe_eco.toml --release` on commit e314365 printed
 
     SIGNOFF PASS tfe-eco: 32 passed; not applicable: rebuilt, levels
 
-with nothing open and the record check holding 18 of 18 figures. The own checks of the ECO's layout (`make eco-own-checks`) all passed.
+with nothing open and the record check holding 18 of 18 figures. The own checks of the ECO's layout (`make
+eco-own-checks`) all passed, and `make ci` from a clean clone of commit 9dc3e24, with an empty build folder and an
+empty HOME, passed all 23 of its steps.
 
 | figure | release 1.0 (r10) | release 1.1 (r11) |
 |---|---|---|
