@@ -174,7 +174,10 @@ bench after the record, printed
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS tfe-eco: 32 passed; not applicable: rebuilt, levels
 
-with nothing open. The mutant draw caught 29 of 30 (survivor 24, as in release 1.0) and 19 of 20 in control logic
+with nothing open. Release 1.0, with its configuration split into ``tfe.toml`` and ``tfe.block.toml``, which read
+with a TOML reader hold exactly the keys and values of its former ``tfe.toml``, passed ``signoff run
+signoff/tfe.toml --release`` again on commit 6fde49d in the same build: ``SIGNOFF PASS tfe: 31 passed; not
+applicable: frozen, rebuilt, levels``, the record check holding 18 of 18 figures. The mutant draw of the ECO caught 29 of 30 (survivor 24, as in release 1.0) and 19 of 20 in control logic
 (survivor 102, as in release 1.0); mutant 6 is caught now. The views of release 1.1 were made again at commit
 9dc3e24, labelled run r11, and passed their check.
 
@@ -185,6 +188,4 @@ with nothing open. The mutant draw caught 29 of 30 (survivor 24, as in release 1
 - No run exercises the new widths at full scale or changes LISTEN_LINES with HOP_EN set (review rows H4 and H5).
 - HOP_MARGIN 1 still makes about one false hop in 16,000 decisions on the bench, and HOP_MARGIN 3 does not detect a
   rise below about 6.3 times.
-- Release 1.0 was not signed off again in this run. Read with a TOML reader, ``tfe.toml`` and ``tfe.block.toml``
-  together hold exactly the keys and values of release 1.0's ``tfe.toml``. Its final DEF was rebuilt unchanged from
-  a clean clone, and the command's function checks passed on it in that clone with the split configuration.
+- Release 1.0's own checks were not run again; its layout and views are unchanged.

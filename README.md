@@ -38,7 +38,9 @@ and `signoff run signoff/tfe_eco.toml --release` on commit e314365 printed
 
     SIGNOFF PASS tfe-eco: 32 passed; not applicable: rebuilt, levels
 
-with nothing open and the record check holding 18 of 18 figures. The own checks of the ECO's layout (`make
+with nothing open and the record check holding 18 of 18 figures. Release 1.0, with the configuration now split into
+`signoff/tfe.toml` and `signoff/tfe.block.toml`, passed the release run again on commit 6fde49d (`SIGNOFF PASS tfe:
+31 passed; not applicable: frozen, rebuilt, levels`, record 18 of 18). The own checks of the ECO's layout (`make
 eco-own-checks`) all passed, and `make ci` from a clean clone of commit 9dc3e24, with an empty build folder and an
 empty HOME, passed all 23 of its steps.
 
@@ -64,9 +66,6 @@ Known weaknesses of release 1.1:
   margin, as in release 1.0 (review row H4); no run covers it.
 - No run exercises the new widths of the score and the comparison at full scale (review row H5).
 - The fresh reading of the change began after a first draft of its RTL existed (section 4 of the review table).
-- Release 1.0 was not signed off again with the split configuration. Read with a TOML reader, `tfe.toml` and
-  `tfe.block.toml` together hold exactly the keys and values of release 1.0's `tfe.toml`, its final DEF was rebuilt
-  unchanged from a clean clone, and the command's function checks passed on it there.
 - The weaknesses of release 1.0 below other than T2 hold for release 1.1 too.
 
 ## Release 1.0
