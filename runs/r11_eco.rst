@@ -184,7 +184,7 @@ applicable: frozen, rebuilt, levels``, the record check holding 18 of 18 figures
 7. What failed or went unchecked
 ================================
 
-- The reading of the change by a fresh reviewer began after a first draft of the RTL existed (review rows H1 to H9).
+- The fresh reading of the change began after a first draft of the RTL existed (review rows H1 to H9).
 - No run exercises the new widths at full scale or changes LISTEN_LINES with HOP_EN set (review rows H4 and H5).
 - HOP_MARGIN 1 still makes about one false hop in 16,000 decisions on the bench, and HOP_MARGIN 3 does not detect a
   rise below about 6.3 times.
