@@ -14,6 +14,10 @@ PNR_OPTIONS  = -no_splash -exit -threads $(THREADS)
 # registers within 300 ps of the mean arrival.
 export FLOW_CTS_OPTIONS = -max_skew 0.15
 
+# Release 1.2's tree has options of its own, so that release 1.0's
+# clock stage reads the same ones as before.
+LP_CTS_OPTIONS = -max_skew 0.15 -max_slew 0.18
+
 # Simulation and equivalence
 SIM          = poppy
 EQUIV        = eqcheck
