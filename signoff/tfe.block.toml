@@ -1,26 +1,10 @@
 # ------------------------------------------------------------------
-# tfe.block.toml   Modes, ports, taps and structure of tfe
+# tfe.block.toml   Ports, taps and structure of tfe
 # ------------------------------------------------------------------
 
 # clk_cfg is clk_core divided by two with aligned rising edges. The SDC
 # defines it at its own pin with the phase of clk_core.
 related_clocks = [["clk_core", "clk_cfg"]]
-
-# ------------------------------------------------------------------
-# Modes
-# ------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/tfe_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/tfe_shift.sdc"]
-
-[[mode]]
-name = "bist"
-sdc  = ["constraints/tfe_bist.sdc"]
 
 # ------------------------------------------------------------------
 # Port budgets beyond the specification's

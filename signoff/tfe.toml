@@ -2,7 +2,7 @@
 # tfe.toml   Sign-off configuration of the tfe block
 # ------------------------------------------------------------------
 
-include  = ["signoff/tfe.limits.toml", "signoff/tfe.block.toml"]
+include  = ["signoff/tfe.limits.toml", "signoff/tfe.block.toml", "signoff/tfe.modes.toml"]
 design   = "design.json"
 patience = 3
 

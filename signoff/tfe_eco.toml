@@ -2,7 +2,7 @@
 # tfe_eco.toml   Sign-off configuration of release 1.1's ECO
 # ------------------------------------------------------------------
 
-include  = ["signoff/tfe.limits.toml", "signoff/tfe.block.toml", "signoff/tfe_eco.frozen.toml"]
+include  = ["signoff/tfe.limits.toml", "signoff/tfe.block.toml", "signoff/tfe.modes.toml", "signoff/tfe_eco.frozen.toml"]
 name     = "tfe-eco"
 design   = "build/tfe-eco/src/design.json"
 patience = 3
