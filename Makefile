@@ -57,14 +57,14 @@ STAMPS       = $(BUILD)/stamps
 define content_stamp
 $(STAMPS)/$(1).sum: $(2) FORCE
 	@mkdir -p $(STAMPS) $(BUILD)/logs
-	@{ md5sum $(2); echo '$(3)'; } > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+	@new=$$@.new.$$$$$$$$; { md5sum $(2); echo '$(3)'; } > $$$$new || exit 1; \
+	if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; echo "$(1): inputs changed"; fi
 endef
 
 $(eval $(call content_stamp,synth,$(RTL_FILES) $(SYNTH_SCRIPT) $(CONSTRAINTS),LISTEN_MIXERS=$(LISTEN_MIXERS) THREADS=$(THREADS) $(FLOW_SLOW_LIBS)))
 $(eval $(call content_stamp,floorplan,$(BUILD)/synth.v flow/floorplan.tcl flow/scan.tcl flow/pins.tcl flow/pdn.tcl constraints/tfe_pins.txt $(FLOW_COMMON),THREADS=$(THREADS)))
 $(eval $(call content_stamp,place,$(BUILD)/floorplan.odb flow/place.tcl flow/scan.tcl $(FLOW_COMMON),THREADS=$(THREADS)))
-$(eval $(call content_stamp,cts,$(BUILD)/place.odb flow/clock.tcl $(FLOW_COMMON),THREADS=$(THREADS)))
+$(eval $(call content_stamp,cts,$(BUILD)/place.odb flow/clock.tcl $(FLOW_COMMON),THREADS=$(THREADS) CTS_OPTIONS=$(FLOW_CTS_OPTIONS)))
 $(eval $(call content_stamp,groute,$(BUILD)/cts.odb flow/groute.tcl $(FLOW_COMMON),THREADS=$(THREADS)))
 $(eval $(call content_stamp,route,$(BUILD)/groute.odb flow/droute.tcl $(FLOW_COMMON),THREADS=$(THREADS)))
 $(eval $(call content_stamp,eco,$(BUILD)/route.odb flow/eco.tcl $(ECO) $(FLOW_COMMON),THREADS=$(THREADS) ECO=$(ECO)))
