@@ -76,7 +76,8 @@ $(eval $(call content_stamp,views,$(BUILD)/final.odb flow/views.tcl constraints/
 # Stages
 # ------------------------------------------------------------------
 
-.PHONY: synth floorplan place cts groute route eco finish views timing images early check-floorplan signoff pins-file clean FORCE
+.PHONY: synth floorplan place cts groute route eco finish views timing images early check-floorplan signoff signoff-tfe \
+        pins-file clean FORCE
 
 synth:     $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -221,17 +222,41 @@ check-floorplan: $(BUILD)/place.def
 	@grep "^Check" $(BUILD)/logs/check_floorplan.log
 
 # The sign-off command first, then the own checks of what it does not
-# measure, for release 1.0 and then for the ECO of release 1.1 (eco.mk).
-# All run to the end, and any failure fails the target.
+# measure, for release 1.0 (signoff-tfe), the ECO of release 1.1
+# (signoff-eco, eco.mk) and the new layout of release 1.2 (signoff-lp,
+# lp.mk). `make signoff` builds the three layouts one after the other,
+# since releases 1.1 and 1.2 start from release 1.0's, with release 1.0's
+# views, which release 1.2's footprint check reads. The three sign-off
+# runs and their own checks then run side by side, each with
+# SIGNOFF_SIDE_JOBS jobs and a log of its own in the build folder. All run
+# to the end, and any failure fails the target.
 # SIGNOFF_OPTIONS=--record renews runs/signoff.csv after a change that
 # moves the main figures.
-SIGNOFF_OPTIONS ?=
+SIGNOFF_OPTIONS   ?=
+SIGNOFF_JOBS      ?= $(THREADS)
+SIGNOFF_SIDE_JOBS ?= 5
+SIGNOFF_RELEASES   = tfe eco lp
 
-signoff: $(BUILD)/final.gds $(BUILD)/final.v
+signoff:
+	@$(MAKE) --no-print-directory finish $(VIEWS)/tfe_top.gds eco-finish lp-finish
+	@pids=""; for release in $(SIGNOFF_RELEASES); do \
+	    echo "signoff-$$release: started $$(date -u +%H:%M:%S), log build/signoff-$$release.log"; \
+	    $(MAKE) --no-print-directory signoff-$$release SIGNOFF_JOBS=$(SIGNOFF_SIDE_JOBS) \
+	        > build/signoff-$$release.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	status=0; set -- $(SIGNOFF_RELEASES); for pid in $$pids; do \
+	    if wait $$pid; then result=passed; else result=failed; status=1; fi; \
+	    echo "==== signoff-$$1: $$result, ended $$(date -u +%H:%M:%S)"; \
+	    grep -E "^(SIGNOFF |FAIL |own check failed|release 1.2 own checks|ECO own checks|[a-z-]+-fault: )" \
+	        build/signoff-$$1.log; \
+	    shift; \
+	done; \
+	exit $$status
+
+signoff-tfe: $(BUILD)/final.gds $(BUILD)/final.v
 	@status=0; \
-	signoff run signoff/tfe.toml -j $(THREADS) --out $(BUILD)/signoff $(SIGNOFF_OPTIONS) || status=1; \
+	signoff run signoff/tfe.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff $(SIGNOFF_OPTIONS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	exit $$status
 
 # ---------------- Files
@@ -246,3 +271,4 @@ FORCE:
 
 include checks.mk
 include eco.mk
+include lp.mk

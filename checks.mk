@@ -297,13 +297,14 @@ IR_OUT       ?= $(BUILD)/ir_maps
 IR_DEF       ?= $(BUILD)/final.def
 IR_PLACE_DEF ?= $(BUILD)/place.def
 IR_HOT_MV    ?= 1.0
+IR_SETTINGS  ?= flow/settings.tcl
 IR_LABEL     ?= $(IR_RUN)
 IR_FAULT      = $(IR_OUT)/fault
 
 # $(call ir_map,RUN,OUT) draws the maps of RUN into OUT.
 ir_map = $(PYTHON_EXE) scripts/ir_map.py --run $(1) --def $(IR_DEF) --regions $(IR_PLACE_DEF) \
              --lef $(FLOW_MACRO_LEFS) --hot-mv $(IR_HOT_MV) --label "$(IR_LABEL)" \
-             --settings flow/settings.tcl --out $(2)
+             --settings $(IR_SETTINGS) --out $(2)
 
 .PHONY: ir-maps ir-maps-fault
 

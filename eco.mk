@@ -58,8 +58,9 @@ ECO_LIBERTY = $(FLOW_SLOW_LIBS)
 
 $(ECO_STAMPS)/patch.sum: FORCE $(ECO_BUILD)/synth.v
 	@mkdir -p $(ECO_STAMPS) $(ECO_BUILD)/logs $(ECO_BUILD)/reports
-	@{ md5sum $(BUILD)/synth.v $(ECO_BUILD)/synth.v $(ECO_START).v scripts/eco_patch.py; echo '$(ECO_SCOPE)'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco patch: inputs changed"; fi
+	@new=$@.new.$$$$; { md5sum $(BUILD)/synth.v $(ECO_BUILD)/synth.v $(ECO_START).v scripts/eco_patch.py; \
+	    echo '$(ECO_SCOPE)'; } > $$new || exit 1; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "eco patch: inputs changed"; fi
 
 $(ECO_BUILD)/patch.tcl: $(ECO_STAMPS)/patch.sum
 	$(PYTHON_EXE) scripts/eco_patch.py --before $(BUILD)/synth.v --after $(ECO_BUILD)/synth.v \
@@ -70,9 +71,9 @@ $(ECO_BUILD)/patch.tcl: $(ECO_STAMPS)/patch.sum
 # From release 1.0's final database to the ECO's, filled and extracted.
 $(ECO_STAMPS)/layout.sum: FORCE $(ECO_BUILD)/patch.tcl
 	@mkdir -p $(ECO_STAMPS)
-	@{ md5sum $(ECO_BUILD)/patch.tcl $(ECO_START).odb $(BUILD)/reports/scan_chains.txt flow/eco_patch.tcl \
-	    $(FLOW_COMMON); echo 'THREADS=$(THREADS)'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco layout: inputs changed"; fi
+	@new=$@.new.$$$$; { md5sum $(ECO_BUILD)/patch.tcl $(ECO_START).odb $(BUILD)/reports/scan_chains.txt flow/eco_patch.tcl \
+	    $(FLOW_COMMON); echo 'THREADS=$(THREADS)'; } > $$new || exit 1; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "eco layout: inputs changed"; fi
 
 $(ECO_BUILD)/final.odb: $(ECO_STAMPS)/layout.sum
 	FLOW_ECO_START=$(ECO_START).odb FLOW_ECO_START_DEF=$(ECO_START).def FLOW_ECO_PATCH=$(ECO_BUILD)/patch.tcl \
@@ -174,7 +175,7 @@ eco-hop-noise: eco-sources
 # ---------------- Sign-off of the ECO
 signoff-eco: eco-finish
 	@status=0; \
-	signoff run signoff/tfe_eco.toml -j $(THREADS) --out $(ECO_BUILD)/signoff $(SIGNOFF_OPTIONS) || status=1; \
+	signoff run signoff/tfe_eco.toml -j $(SIGNOFF_JOBS) --out $(ECO_BUILD)/signoff $(SIGNOFF_OPTIONS) || status=1; \
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	exit $$status
 

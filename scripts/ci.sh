@@ -64,6 +64,14 @@ step eco-flow-slack make eco-check-route THREADS="$THREADS"
 step sign-off-eco-frozen signoff_step build/ci_frozen_eco.log \
     run signoff/tfe_eco.toml --only frozen -j "$THREADS" --out build/signoff-ci-eco-frozen
 
+# ---------------- New layout of release 1.2
+step release-defs make release-defs THREADS="$THREADS"
+step release-defs-fault make release-defs-fault THREADS="$THREADS"
+step lp-layout make lp-finish THREADS="$THREADS"
+step lp-flow-slack make lp-check-route THREADS="$THREADS"
+step sign-off-lp-frozen signoff_step build/ci_frozen_lp.log \
+    run signoff/tfe_lp.toml --only frozen -j "$THREADS" --out build/signoff-ci-lp-frozen
+
 # ---------------- Final netlist, layout and views
 step equivalence make equivalence THREADS="$THREADS"
 step scan-shift make scan-shift THREADS="$THREADS"

@@ -540,6 +540,8 @@ def hot_spots(rail, layout, region_names, threshold):
 # name, west, south, east and north edges in um.
 def read_named_spots(path):
     text = read_text(path)
+    if re.search(r"^set local_straps\s+\{\s*\}\s*$", text, re.M):
+        return []
     match = re.search(r"^set local_straps \{(.*?)^\}", text, re.S | re.M)
     if not match:
         fail(f"{path}: no local_straps list")
@@ -1009,7 +1011,11 @@ def write_table(path, run, rails, layout, region_names, pins, splits, taps, spot
                           "cells by share of power"], rows), ""]
 
     # Named hot spots of the flow
-    if named:
+    if named and not named["spots"]:
+        out += [heading(6, "Named hot spots"), ""]
+        out += paragraph("The flow's settings name no hot spot, and the layout has no local straps.")
+        out += [""]
+    elif named:
         out += [heading(6, "Named hot spots"), ""]
         out += paragraph(
             f"The flow's settings name the hot spots that get local straps. For each, the table gives the worst "

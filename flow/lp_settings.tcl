@@ -1,0 +1,39 @@
+# ------------------------------------------------------------------
+# lp_settings.tcl   Release 1.2's layout settings over the common ones
+# ------------------------------------------------------------------
+
+# ---------------- Constraints
+# The clk_cfg pin skew that the chip may bring is timed with the rest.
+set flow_sdc           constraints/lp/tfe_flow.sdc
+
+# ---------------- Power grid
+# No local straps. This layout's own drop map put its hot squares in the
+# south strip and at three pair-north spots, all far inside the limit
+# (14.3 mV at 1.25 times the virus). Straps over those three spots gave
+# another placement that missed setup by 0.42 ns after the routed repair
+# and filled 68.5% of the core (run r12, trial C3), so the squares are
+# listed in the run's drop table instead.
+set local_straps {}
+
+# ---------------- Clock tree
+set cts_buffers        {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer    sg13g2_buf_16
+set cts_cluster_size   8
+set cts_cluster_span   150
+set clock_gate_master  sg13g2_slgcp_1
+set gates_at_sinks     {}
+set clock_wire_spacing {}
+
+# ---------------- Early macro clock
+# Aimed at the middle of the bounds that release 1.0's plan derived
+set macro_clock_advance  0.6
+set macro_clock_bounds   {0.3 0.9}
+set macro_clock_buffer   sg13g2_buf_4
+set macro_tap_rounds     4
+set macro_tap_reach      600
+
+# ---------------- Repair
+# Hold is repaired on the routed wires to the sign-off aim of 20 ps and
+# the 7 ps by which the flow read hold better than sign-off in release
+# 1.0, rounded up.
+set routed_hold_margin   0.03

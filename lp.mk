@@ -1,0 +1,215 @@
+# ------------------------------------------------------------------
+# lp.mk   Release 1.2: new layout of release 1.1's netlist
+# ------------------------------------------------------------------
+
+# Release 1.2 lays out release 1.1's synthesis again with a planned
+# clock tree. Its stages run release 1.0's stage files through
+# flow/lp_stage.tcl, which adds flow/lp_settings.tcl, and its own clock
+# stage. No file that a stage of release 1.0 or 1.1 reads changes.
+LP_BUILD    ?= build/tfe-lp
+LP_STAMPS    = $(LP_BUILD)/stamps
+LP_NETLIST   = $(ECO_BUILD)/synth.v
+LP_SETTINGS ?= flow/lp_settings.tcl
+LP_COMMON    = flow/lp_stage.tcl $(LP_SETTINGS) $(wildcard constraints/lp/*.sdc) $(FLOW_COMMON)
+
+# The sub-make on release 1.2's folder for the checks and views of
+# release 1.0's rules; the stage rules must never run there.
+LP_MADE      = synth.v floorplan.odb place.odb cts.odb groute.odb route.odb eco.odb \
+               final.odb final.def final.v final.spef final_max.spef final_min.spef final.gds
+LP_MAKE      = $(MAKE) --no-print-directory BUILD=$(LP_BUILD) RTL_FILES="$(ECO_RTL)" \
+               $(addprefix -o $(LP_BUILD)/,$(LP_MADE))
+
+.PHONY: lp-floorplan lp-place lp-cts lp-groute lp-route lp-eco lp-finish lp-clock-power release-defs release-defs-fault \
+        lef-footprint lef-footprint-fault clock-measure \
+        lp-check-route lp-views lp-own-checks signoff-lp
+
+ifneq ($(BUILD),$(LP_BUILD))
+
+# $(call lp_stamp,STAGE,FILES,SETTINGS) as content_stamp, in release
+# 1.2's folder
+define lp_stamp
+$(LP_STAMPS)/$(1).sum: $(2) FORCE
+	@mkdir -p $(LP_STAMPS) $(LP_BUILD)/logs
+	@new=$$@.new.$$$$$$$$; { md5sum $(2); echo '$(3)'; } > $$$$new || exit 1; \
+	if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; echo "$(1): inputs changed"; fi
+endef
+
+# $(call lp_stage,STAGE_FILE,LOG) runs a stage in release 1.2's folder.
+lp_stage = FLOW_BUILD=$(LP_BUILD) FLOW_LP_SETTINGS=$(LP_SETTINGS) FLOW_NETLIST=$(LP_NETLIST) FLOW_ECO= FLOW_LP_STAGE=$(1) \
+           FLOW_CTS_OPTIONS="$(LP_CTS_OPTIONS)" \
+           $(PNR) $(PNR_OPTIONS) -log $(LP_BUILD)/logs/$(2).log flow/lp_stage.tcl > /dev/null 2>&1 \
+           || { tail -n 30 $(LP_BUILD)/logs/$(2).log; exit 1; }
+
+$(eval $(call lp_stamp,floorplan,$(LP_NETLIST) flow/floorplan.tcl flow/scan.tcl flow/pins.tcl flow/pdn.tcl \
+    constraints/tfe_pins.txt $(LP_COMMON),THREADS=$(THREADS)))
+$(eval $(call lp_stamp,place,$(LP_BUILD)/floorplan.odb flow/place.tcl flow/scan.tcl $(LP_COMMON),THREADS=$(THREADS)))
+$(eval $(call lp_stamp,cts,$(LP_BUILD)/place.odb flow/lp_clock.tcl $(LP_COMMON),THREADS=$(THREADS) \
+    CTS_OPTIONS=$(LP_CTS_OPTIONS)))
+$(eval $(call lp_stamp,groute,$(LP_BUILD)/cts.odb flow/groute.tcl $(LP_COMMON),THREADS=$(THREADS)))
+$(eval $(call lp_stamp,route,$(LP_BUILD)/groute.odb flow/droute.tcl $(LP_COMMON),THREADS=$(THREADS)))
+$(eval $(call lp_stamp,eco,$(LP_BUILD)/route.odb flow/eco.tcl $(LP_COMMON),THREADS=$(THREADS)))
+$(eval $(call lp_stamp,final,$(LP_BUILD)/eco.odb flow/fill.tcl $(LP_COMMON),THREADS=$(THREADS)))
+$(eval $(call lp_stamp,gds,$(LP_BUILD)/final.def flow/gds_merge.py,$(FLOW_GDS)))
+
+$(LP_BUILD)/floorplan.odb: $(LP_STAMPS)/floorplan.sum
+	$(call lp_stage,floorplan,floorplan)
+
+$(LP_BUILD)/place.odb: $(LP_STAMPS)/place.sum
+	$(call lp_stage,place,place)
+
+$(LP_BUILD)/cts.odb: $(LP_STAMPS)/cts.sum
+	$(call lp_stage,lp_clock,clock)
+
+$(LP_BUILD)/groute.odb: $(LP_STAMPS)/groute.sum
+	$(call lp_stage,groute,groute)
+
+$(LP_BUILD)/route.odb: $(LP_STAMPS)/route.sum
+	$(call lp_stage,droute,droute)
+
+$(LP_BUILD)/eco.odb: $(LP_STAMPS)/eco.sum
+	$(call lp_stage,eco,eco)
+
+$(LP_BUILD)/final.odb: $(LP_STAMPS)/final.sum
+	$(call lp_stage,fill,fill)
+
+$(LP_BUILD)/final.gds: $(LP_STAMPS)/gds.sum
+	FLOW_BUILD=$(LP_BUILD) $(PYTHON_EXE) flow/gds_merge.py > $(LP_BUILD)/logs/gds.log 2>&1 \
+	    || { cat $(LP_BUILD)/logs/gds.log; exit 1; }
+
+$(LP_BUILD)/%.def: $(LP_BUILD)/%.odb ;
+$(LP_BUILD)/final.v $(LP_BUILD)/final.spef $(LP_BUILD)/final_max.spef $(LP_BUILD)/final_min.spef: $(LP_BUILD)/final.odb ;
+
+lp-floorplan: $(LP_BUILD)/floorplan.odb
+lp-place:     $(LP_BUILD)/place.odb
+lp-cts:       $(LP_BUILD)/cts.odb
+lp-groute:    $(LP_BUILD)/groute.odb
+lp-route:     $(LP_BUILD)/route.odb
+lp-eco:       $(LP_BUILD)/eco.odb
+lp-finish:    $(LP_BUILD)/final.gds $(LP_BUILD)/final.v
+
+# ---------------- Clock power of a stage
+# LP_POWER_STAGE names the stage database, LP_POWER_SHARES the table of
+# each gate's open share in the workload, and LP_POWER_SPEF an extraction
+# to read in place of the estimates.
+LP_POWER_STAGE  ?= cts
+LP_POWER_SHARES ?= $(LP_BUILD)/reports/gate_shares.txt
+LP_POWER_SPEF   ?=
+
+# The shares come from release 1.1's measured layout (make clock-measure).
+$(LP_BUILD)/reports/gate_shares.txt: $(ECO_BUILD)/reports/clock_measure.json scripts/gate_shares.py
+	$(PYTHON_EXE) scripts/gate_shares.py --measure $< --out $@
+
+lp-clock-power: $(LP_POWER_SHARES)
+	FLOW_BUILD=$(LP_BUILD) FLOW_POWER_DB=$(LP_BUILD)/$(LP_POWER_STAGE).odb FLOW_POWER_SHARES=$(LP_POWER_SHARES) FLOW_POWER_SPEF=$(LP_POWER_SPEF) \
+	    $(PNR) $(PNR_OPTIONS) -log $(LP_BUILD)/logs/clock_power_$(LP_POWER_STAGE).log flow/clock_power.tcl > /dev/null 2>&1 \
+	    || { tail -n 30 $(LP_BUILD)/logs/clock_power_$(LP_POWER_STAGE).log; exit 1; }
+	@sed -n '/^part /,/^CLOCK POWER/p' $(LP_BUILD)/logs/clock_power_$(LP_POWER_STAGE).log
+
+# ---------------- Earlier releases unchanged
+# Releases 1.0 and 1.1 must still build their final DEFs with the
+# committed sums, since release 1.2's footprint and the ECO start from
+# release 1.0's. The fault changes one line of a copy.
+RELEASE_SUMS  = signoff/release_defs.md5
+RELEASE_FAULT = $(LP_BUILD)/checks/release_defs
+
+release-defs: $(BUILD)/final.def $(ECO_BUILD)/final.def
+	@$(PYTHON_EXE) scripts/release_defs.py --sums $(RELEASE_SUMS)
+
+release-defs-fault: $(BUILD)/final.def $(ECO_BUILD)/final.def
+	@rm -rf $(RELEASE_FAULT) && mkdir -p $(RELEASE_FAULT)/$(BUILD) $(RELEASE_FAULT)/$(ECO_BUILD)
+	@sed '0,/^DIEAREA /s/^DIEAREA ( 0 0 )/DIEAREA ( 0 1 )/' $(BUILD)/final.def > $(RELEASE_FAULT)/$(BUILD)/final.def
+	@ln -s $(abspath $(ECO_BUILD))/final.def $(RELEASE_FAULT)/$(ECO_BUILD)/final.def
+	@! cmp -s $(BUILD)/final.def $(RELEASE_FAULT)/$(BUILD)/final.def || { echo "release-defs-fault: the copy is unchanged"; exit 1; }
+	@if $(PYTHON_EXE) scripts/release_defs.py --sums $(RELEASE_SUMS) --root $(RELEASE_FAULT) > $(RELEASE_FAULT)/result.txt; then \
+	    cat $(RELEASE_FAULT)/result.txt; echo "release-defs-fault: the changed DEF passed"; exit 1; fi
+	@cat $(RELEASE_FAULT)/result.txt
+	@grep -Eqx "RELEASE DEFS FAIL: $(BUILD)/final.def has sum [0-9a-f]{32}, committed [0-9a-f]{32}" $(RELEASE_FAULT)/result.txt \
+	    || { echo "release-defs-fault: the run did not fail on the changed DEF alone"; exit 1; }
+
+# ---------------- Footprint of the abstract
+# The sign-off command's frozen pins compare signal ports only, so the
+# two releases' LEF views are compared whole, supply taps included. The
+# fault moves one supply shape by 10 nm.
+LEF_FAULT = $(LP_BUILD)/checks/compare_lef
+
+lef-footprint: $(VIEWS)/tfe_top.gds
+	@$(PYTHON_EXE) scripts/compare_lef.py $(BUILD)/views/tfe_top.lef $(LP_BUILD)/views/tfe_top.lef
+
+lef-footprint-fault: $(VIEWS)/tfe_top.gds
+	@mkdir -p $(LEF_FAULT)
+	@sed 's/^\( *RECT \+10.08\) 1876.68 2770.56 1896.68 ;/\1 1876.69 2770.56 1896.69 ;/' $(BUILD)/views/tfe_top.lef \
+	    > $(LEF_FAULT)/tfe_top.lef
+	@! cmp -s $(BUILD)/views/tfe_top.lef $(LEF_FAULT)/tfe_top.lef || { echo "lef-footprint-fault: the copy is unchanged"; exit 1; }
+	@if $(PYTHON_EXE) scripts/compare_lef.py $(BUILD)/views/tfe_top.lef $(LEF_FAULT)/tfe_top.lef > $(LEF_FAULT)/result.txt; then \
+	    cat $(LEF_FAULT)/result.txt; echo "lef-footprint-fault: the moved supply shape passed"; exit 1; fi
+	@cat $(LEF_FAULT)/result.txt
+	@grep -q "^LEF FOOTPRINT FAIL: macro differences 0, pins changed 1 (VDD), removed 0, added 0," $(LEF_FAULT)/result.txt \
+	    || { echo "lef-footprint-fault: the run did not fail on the moved VDD shape alone"; exit 1; }
+
+# ---------------- Clock network figures of a routed layout
+# Tree parts, sink loads, leaves, gates with their workload share,
+# insertion by corner and hold buffers, from the final netlist with the
+# power ratio's two gate-level runs and the sign-off run's power table.
+# MEASURE_BUILD names the layout; the table goes to its reports.
+MEASURE_BUILD ?= $(ECO_BUILD)
+MEASURE_DIR    = $(MEASURE_BUILD)/clock_measure
+MEASURE_NAME  ?= clock_measure
+
+clock-measure:
+	@rm -rf $(MEASURE_DIR) && mkdir -p $(MEASURE_DIR) $(MEASURE_BUILD)/reports
+	@for run in workload virus; do \
+	    CLOCK_LIBS="$(FLOW_TYP_LIBS)" CLOCK_NETLIST=$(MEASURE_BUILD)/final.v CLOCK_TOP=$(TOP) \
+	    CLOCK_SPEF=$(MEASURE_BUILD)/final.spef CLOCK_SDC=constraints/tfe_func.sdc CLOCK_SCOPE=$(POWER_SCOPE) \
+	    CLOCK_ACTIVITY=$(MEASURE_BUILD)/power/$$run.saif CLOCK_REPORT=$(MEASURE_DIR)/power_$$run.txt \
+	        sta -no_splash -exit -threads 1 scripts/clock_power_run.tcl > $(MEASURE_DIR)/power_$$run.log 2>&1 & \
+	done; \
+	CLOCK_LIBS="$(FLOW_SLOW_LIBS)" CLOCK_NETLIST=$(MEASURE_BUILD)/final.v CLOCK_TOP=$(TOP) \
+	CLOCK_SPEF=$(MEASURE_BUILD)/final_max.spef CLOCK_SDC=constraints/tfe_func.sdc CLOCK_REPORT=$(MEASURE_DIR)/arrival_slow.txt \
+	    sta -no_splash -exit -threads 1 scripts/clock_arrival_run.tcl > $(MEASURE_DIR)/arrival_slow.log 2>&1 & \
+	CLOCK_LIBS="$(FLOW_FAST_LIBS)" CLOCK_NETLIST=$(MEASURE_BUILD)/final.v CLOCK_TOP=$(TOP) \
+	CLOCK_SPEF=$(MEASURE_BUILD)/final_min.spef CLOCK_SDC=constraints/tfe_func.sdc CLOCK_REPORT=$(MEASURE_DIR)/arrival_fast.txt \
+	    sta -no_splash -exit -threads 1 scripts/clock_arrival_run.tcl > $(MEASURE_DIR)/arrival_fast.log 2>&1 & \
+	wait
+	$(PYTHON_EXE) scripts/clock_measure.py --build $(MEASURE_BUILD) --sessions $(MEASURE_DIR) \
+	    --lef $(FLOW_CELL_LEF) $(FLOW_MACRO_LEFS) \
+	    --table $(MEASURE_BUILD)/reports/$(MEASURE_NAME).txt --json $(MEASURE_BUILD)/reports/$(MEASURE_NAME).json
+
+# ---------------- Views, own checks and sign-off of release 1.2
+# The ECO's bench and model drive the netlist runs, and the ECO's
+# synthesis stages guide the equivalence proof. The utilization check
+# holds release 1.2's bound of 68.5%.
+LP_BENCH  = $(ECO_BENCH)
+LP_CHECKS = check-floorplan check-route check-layout check-clocks scan-shift scan-shift-fault bist-gate \
+            equivalence check-views power-ratio ir-maps
+
+lp-check-route: lp-finish
+	@$(LP_MAKE) check-route
+
+lp-views: lp-finish
+	@$(LP_MAKE) views RUN=$(RUN) VIRUS_BENCH="$(LP_BENCH) tests/virus_dump.sv"
+
+lp-own-checks: lp-views
+	@failed=0; \
+	for check in $(LP_CHECKS); do \
+	    $(LP_MAKE) $$check POWER_BENCH="$(LP_BENCH)" EQUIV_STAGES=$(ECO_BUILD)/synth_stages \
+	        FLOW_CHECK_UTILIZATION_ABOVE=0.055 IR_SETTINGS=$(LP_SETTINGS) \
+	        || { echo "own check failed on release 1.2: $$check"; failed=$$((failed + 1)); }; \
+	done; \
+	for check in lef-footprint lef-footprint-fault; do \
+	    $(MAKE) --no-print-directory $$check || { echo "own check failed on release 1.2: $$check"; failed=$$((failed + 1)); }; \
+	done; \
+	$(MAKE) --no-print-directory clock-measure MEASURE_BUILD=$(LP_BUILD) \
+	    || { echo "own check failed on release 1.2: clock-measure"; failed=$$((failed + 1)); }; \
+	echo "release 1.2 own checks: $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# Release 1.0's and 1.1's DEFs are compared with their sums before the
+# frozen check starts from release 1.0's.
+signoff-lp: lp-finish
+	@status=0; \
+	$(MAKE) --no-print-directory release-defs release-defs-fault || status=1; \
+	signoff run signoff/tfe_lp.toml -j $(SIGNOFF_JOBS) --out $(LP_BUILD)/signoff $(SIGNOFF_OPTIONS) || status=1; \
+	$(MAKE) --no-print-directory lp-own-checks || status=1; \
+	exit $$status
+
+endif
