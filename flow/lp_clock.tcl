@@ -261,6 +261,15 @@ read_constraints
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
+
+# ---------------- Power recovery on the data path
+# Where the settings give a share of paths, cells on paths with more
+# setup slack than the margin are made smaller, and hold is repaired
+# again. The later stages repair setup on their own wires as before.
+if {$recover_power > 0} {
+    repair_timing -recover_power $recover_power -setup_margin $setup_margin
+    repair_timing -hold -hold_margin $hold_margin
+}
 detailed_placement
 check_placement
 

@@ -37,3 +37,8 @@ set macro_tap_reach      600
 # the 7 ps by which the flow read hold better than sign-off in release
 # 1.0, rounded up.
 set routed_hold_margin   0.03
+
+# ---------------- Power recovery
+# Share of the paths with setup slack over the margin whose cells the
+# clock stage may make smaller (0: none).
+set recover_power        0
