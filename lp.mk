@@ -20,7 +20,7 @@ LP_MAKE      = $(MAKE) --no-print-directory BUILD=$(LP_BUILD) RTL_FILES="$(ECO_R
                $(addprefix -o $(LP_BUILD)/,$(LP_MADE))
 
 .PHONY: lp-floorplan lp-place lp-cts lp-groute lp-route lp-eco lp-finish lp-clock-power release-defs release-defs-fault \
-        lef-footprint lef-footprint-fault clock-measure \
+        lef-footprint lef-footprint-fault clock-measure lp-workload-saving \
         lp-check-route lp-views lp-own-checks signoff-lp
 
 ifneq ($(BUILD),$(LP_BUILD))
@@ -195,13 +195,24 @@ lp-own-checks: lp-views
 	        FLOW_CHECK_UTILIZATION_ABOVE=0.055 IR_SETTINGS=$(LP_SETTINGS) \
 	        || { echo "own check failed on release 1.2: $$check"; failed=$$((failed + 1)); }; \
 	done; \
-	for check in lef-footprint lef-footprint-fault; do \
+	for check in lef-footprint lef-footprint-fault lp-workload-saving; do \
 	    $(MAKE) --no-print-directory $$check || { echo "own check failed on release 1.2: $$check"; failed=$$((failed + 1)); }; \
 	done; \
 	$(MAKE) --no-print-directory clock-measure MEASURE_BUILD=$(LP_BUILD) \
 	    || { echo "own check failed on release 1.2: clock-measure"; failed=$$((failed + 1)); }; \
 	echo "release 1.2 own checks: $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# ---------------- Workload power against release 1.1
+# The power ratio's workload run of both releases' routed netlists, same
+# window and corner, each on its own extraction; release 1.2's must lie
+# at least LP_SAVING below release 1.1's.
+LP_SAVING ?= 0.05
+
+lp-workload-saving:
+	@$(ECO_MAKE) power-ratio POWER_BENCH="$(ECO_BENCH)"
+	@$(LP_MAKE) power-ratio POWER_BENCH="$(LP_BENCH)"
+	@$(PYTHON_EXE) scripts/workload_saving.py --before $(ECO_BUILD)/power --after $(LP_BUILD)/power --saving $(LP_SAVING)
 
 # Release 1.0's and 1.1's DEFs are compared with their sums before the
 # frozen check starts from release 1.0's.

@@ -251,9 +251,36 @@ sta::redirect_file_end
 # A clock net switches every cycle, so its coupling capacitance to the
 # neighbouring wires costs power on every edge. Wider spacing, where set,
 # lowers it for every clock net, leaves included.
+# With clock_wire_spacing_scope ungated, only the nets of the clk_core
+# tree ahead of the gates get it: they switch in every cycle of the
+# workload too, where the nets behind the gates mostly rest.
+proc ungated_clock_nets {} {
+    set block [ord::get_db_block]
+    set nets {}
+    set open [list [[$block findBTerm clk_core] getNet]]
+    while {[llength $open]} {
+        set net [lindex $open 0]
+        set open [lrange $open 1 end]
+        lappend nets [$net getName]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal] || ![string match clkbuf_* [$inst getName]]} continue
+            lappend open [[$inst findITerm X] getNet]
+        }
+    }
+    return $nets
+}
 if {[llength $clock_wire_spacing]} {
     create_ndr -name clock_spacing -spacing $clock_wire_spacing
-    assign_ndr -ndr clock_spacing -all_clocks
+    if {$clock_wire_spacing_scope eq "ungated"} {
+        set spaced [ungated_clock_nets]
+        foreach name $spaced {
+            assign_ndr -ndr clock_spacing -net $name
+        }
+        puts "Clock: wider spacing on [llength $spaced] nets of the clk_core tree ahead of the gates"
+    } else {
+        assign_ndr -ndr clock_spacing -all_clocks
+    }
 }
 
 # ---------------- Timing repair

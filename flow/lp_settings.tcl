@@ -23,6 +23,7 @@ set cts_cluster_span   150
 set clock_gate_master  sg13g2_slgcp_1
 set gates_at_sinks     {}
 set clock_wire_spacing {}
+set clock_wire_spacing_scope all
 
 # ---------------- Early macro clock
 # Aimed at the middle of the bounds that release 1.0's plan derived
