@@ -192,3 +192,77 @@ H8    note      A write for a frame does not stop the hop decided in the    Stat
 H9    note      A candidate that is masked or excluded while in use stays   Stated in section 4.8.                      review of the text
                 in use. Also in release 1.0.
 ====  ========  ==========================================================  ==========================================  ==============================================
+
+5. Review of the clock network change
+=====================================
+
+Release 1.2 lays out release 1.1's netlist again with a planned clock tree. The plan of the release was read
+against the requirements, the released project and the sign-off command's documentation before the layout flow was
+changed, and its findings, L1 to L4, are given in the following table.
+
+====  ========  ==========================================================  ==========================================  ==============================================
+id    severity  failing case                                                fix                                         covered by
+====  ========  ==========================================================  ==========================================  ==============================================
+L1    serious   A tree option in FLOW_CTS_OPTIONS, which release 1.0's      Release 1.2 has its own variables and       make release-defs and its fault, in CI and
+                clock stage reads and no stamp covered, changes release     stage files, the clock stage's stamp takes  make signoff ahead of release 1.2's frozen
+                1.0's layout only in a clean checkout, and moves release    FLOW_CTS_OPTIONS in, and an own check       check; run r12 rebuilt 5311168f and 5d35b675
+                1.1's ECO and release 1.2's frozen start unseen.            compares both earlier final DEFs with       into an empty build folder
+                                                                            their committed sums.
+L2    serious   The virus opens every gate, so its clock power cannot tell  Each gate's open share in the workload is   make lp-clock-power on both activities (t3
+                load ahead of a gate from load behind it, and a gate moved  measured, every tree is judged on both      moved every gate and lost on both); the power
+                to its flops can raise the workload while the virus falls.  activities, and a gate moves only where     ratio's workload of both releases, 155.98 and
+                                                                            the workload gains too.                     148.41 mW (run r12)
+L3    serious   The datasheet allows the chip 80 ps late and 215 ps early   The allowance is a skew term of release     the sign-off slack of release 1.2 in func and
+                clk_cfg skew from the hold slack of release 1.0; a new      1.2's mode constraints (inter-clock         bist at every corner with the term; the
+                tree with only the 20 ps floor can leave less, and a chip   uncertainty), so the command times it.      transfer slacks of run r12 allow 215 ps late
+                built to the datasheet fails hold.                                                                      and 395 ps early
+L4    serious   Hold is repaired on routed wires only where it fails, so a  Release 1.2's routed hold margin is set at  sign-off hold slack, +0.070 ns; 1,600 hold
+                new trunk can end at +5 ps, and a higher margin pads some   the floor, and each tree is judged with     buffers against 1,235, counted in run r12;
+                1,000 buffers.                                              its hold buffers.                           make check-layout with the 68.5% bound (67.9%)
+====  ========  ==========================================================  ==========================================  ==============================================
+
+The plan of section 10 of the design plan, with the first trials of its budget, was then read afresh against the
+requirements, the budget and the flow's files, and its findings are given in the following table.
+
+====  ========  ==========================================================  ==========================================  ==============================================
+id    severity  failing case                                                fix                                         covered by
+====  ========  ==========================================================  ==========================================  ==============================================
+L5    serious   The budget's best tree (t2) reads 63.7 mW at sign-off       Further trials with a cause each (t9 to     sign-off goal clock_power_mw, met at 61.65 mW.
+                against 61.8 mW, and its workload saving of 6.6 mW is 4.2%  t13, C1 to C9, run r12), recorded as        The workload aim is not met: 4.85% (make
+                against 5%.                                                 attempts where they fail.                   lp-workload-saving fails); six attempts in run
+                                                                                                                        r12, of which only C9 reached 5.17% and fails
+                                                                                                                        the clock check
+L6    minor     The estimate was calibrated on release 1.0's tree alone,    Each step is read again on the routed       the calibration table of run r12: sign-off
+                and the steps to the own extraction and to sign-off differ  trees.                                      against the estimate 0.950, 0.943 and 0.939 on
+                between trees.                                                                                          three trees
+L7    serious   The macros' advance came out 0.335 to 0.999 ns at the       The tap search takes the nearest node       clock stage log; make check-clocks: 0.413 to
+                clock stage, with a warning only: the search accepted far   within reach and a window of the target,    0.676 ns at the slow corner on routed wires
+                nodes within a 0.4 ns window, and a far node's wire breaks  measures each tap's delay as it stands and  (run r12)
+                the delay that the target allowed for.                      takes it again for up to four rounds; the
+                                                                            stage fails outside 0.3 to 0.9 ns.
+L8    serious   The flow's stand-in for the shift strobe holds the AXI      Release 1.2's flow constraints were to      not fixed: in layout C2, 40 of the cfg outputs
+                outputs against clk_core, and the clk_cfg skew term made    take the early allowance back on that       are driven by a hold cell, against one in
+                it a 0.265 ns hold check, padding 41 outputs that sign-off  stand-in. The line gives the minimum        release 1.1 (run r12); sign-off holds their
+                never checks with that skew.                                output delay as -0.215 ns where +0.215 ns   port budgets
+                                                                            takes it back, so it adds to the check.
+                                                                            Open: the sign is to be turned in the next
+                                                                            layout.
+L9    serious   The flow read hold 7 ps better than sign-off in release     The routed hold margin is 30 ps.            sign-off hold slack at the fast corner (run
+                1.0, so a routed margin of 20 ps leaves about 13 ps.                                                    r12)
+L10   serious   Utilization has little room: the first routed trial came    Clock and hold buffer areas are in the      make check-layout on release 1.2: 67.9%; trial
+                to 68.4% against 68.5%, with 1,750 hold buffers (17,324     budget; the utilization check of release    C3 reached 68.5% and was rejected
+                um2).                                                       1.2 holds 68.5%.
+L11   minor     The trial table gave no hold buffers, area or slack, and    The table of run r12 gives them for the     run r12 for C2 to C6; the logs of t0 to t13
+                the stage's power log was not kept by trial.                routed trials, each from its own log.       and C1 were lost with an earlier machine's
+                                                                                                                        build folder, as run r12 says
+L12   minor     The routed clock slew read 124 ps at typical against the    The margin is recorded for every routed     sign-off clocks, clock_slew_ps (run r12)
+                command's 150 ps, with no check of its own.                 trial, and the sign-off clocks check holds
+                                                                            the bound.
+L13   minor     Insertion rose from 1.91 to about 2.1 to 2.26 ns at the     Insertion, skew and the clk_cfg offset by   make clock-measure on release 1.2; section
+                slow corner, and the clk_cfg root takes more delay cells,   corner are given beside release 1.1's.      10.3 of the design plan and the integration
+                without figures in the plan.                                                                            datasheet, section 13
+L14   minor     The plan left out the trunk over the macro columns, the     Section 10 gives them, and the figures      review of the text
+                buffer sizes by level, the tree builder's default rule and  were corrected.
+                the macros' floor under insertion, and misstated the
+                gates' distance to their flops.
+====  ========  ==========================================================  ==========================================  ==============================================

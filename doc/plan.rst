@@ -286,3 +286,120 @@ The RTL is frozen at commit 0478908, which registers the lane selection ahead of
 registers, the routed layout of run r04 holds 141,904 cells without fill, and the core is 2760.48 x 1901.34 um
 (5.249 mm2). From here an RTL change needs a reason from a report, a review finding or a failing test, named in its
 commit message.
+
+10. Clock network of release 1.2
+================================
+
+Release 1.2 lays out release 1.1's netlist again, with the same footprint, to recover power and area from the clock
+network. Its aims are at most 61.8 mW of clock network power on the virus, 25% below release 1.0's 82.4 mW, a workload
+5% below release 1.1's, and at most 68.5% utilization after the tree and repair, with every timing aim of release
+1.0 kept. The figures of this section are from run r12 (``runs/r12_clock_tree.rst``) unless marked.
+
+10.1 Where the power goes
+-------------------------
+
+Release 1.1's routed layout was measured by ``make clock-measure`` (``scripts/clock_measure.py``) on the power
+ratio's two gate-level runs of its final netlist, 4,096 cycles at the typical corner. The sign-off command counts as
+clock power the cells that drive a clock, with their nets' wire and pin load. The flops' own clock-pin power is in
+its sequential figure and is not this release's. The split is given in the following table (mW, own extraction).
+
+====================================  ======  ========  =======  ====================
+part                                  cells   workload  virus    sign-off virus
+====================================  ======  ========  =======  ====================
+clk_core tree ahead of the gates      1,467   21.69     21.69    21.40
+clock gates                           174     0.65      1.65     1.63
+buffers behind the gates              5,278   6.12      60.07    58.46
+macro clock buffers                   20      0.17      0.17     0.17
+clk_cfg tree and delay cells          73      0.75      0.75     0.74
+clock network                         7,012   29.37     84.33    82.39
+====================================  ======  ========  =======  ====================
+
+On the virus the sink pins take 14.2 mW, which no tree removes, the tree cells' inputs 7.2 mW, the wires 20.4 mW and
+the cells' internal power 42.6 mW. The workload opens the gates for 11.7% of the cycles on average, so its clock
+power is mostly the tree ahead of the gates. Behind the gates, the leaves drive 3.2 sinks on average (4,130 leaves
+for 13,010 sinks), against a fanout limit of 8. The 128 demodulator channel gates alone draw 40.6 mW on the virus.
+Each of them clocks 64 accumulator flops that stand among the other 15 channels' flops of the lane, bit by bit,
+spread over 280 by 540 um, so that 8 flops of one gate are rarely found within the tree's cluster span of 60 um.
+The gates stand 0.9 to 133 um from the centre of their flops, 26 um at the median. Release 1.1 holds 1,235 hold
+buffers (12,207 um2), and its mean insertion at the registers is 1.917 ns at the slow corner and 0.870 ns at the
+fast one.
+
+The macros set a floor under the insertion. Each macro is clocked about 0.6 ns ahead of the register mean from a
+node of the ungated tree near it, and the east columns stand some 2.4 mm from the clock pin, so the register mean
+cannot fall much below the time that the tree needs to reach those columns plus that advance: about 1.9 ns at the
+slow corner in release 1.0. A tree with fewer, larger leaves does not go under it.
+
+10.2 Plan
+---------
+
+Leaves are filled towards the fanout limit. The cluster span grows from 60 to 150 um, so that a leaf finds 8 flops
+of its gate, and the tree builder may let the register clock pins' slew reach 0.18 ns at the slow corner, about
+0.13 ns at the typical corner on routed wires against sign-off's 0.15 ns. A span of 220 um gave fewer buffers but
+more wire, and more power. The clock stage refuses a macro tap on a net that already drives 8 loads, and fails if
+any net of either tree drives more.
+
+Gates stay where the placement puts them, beside their enables and near the centre of their flops. Moving every
+gate to that centre lengthened the tree ahead of the gates, which always runs, and raised the estimate on both
+activities (trial t3). The flops of one gate are not drawn together by the placement, because they share their
+bit's adder and read multiplexer with the other channels: the datapath is laid out bit by bit.
+
+Buffer sizes are left to the tree builder from 2 to 16 times drive, with a 16 times buffer at the root: in layout
+C2, 955 of the 991 leaf buffers named after clk_core are 2 times buffers, and the 16 times buffers stand mostly in
+the upper levels. Without the 16 times buffer
+the tree grew deeper and drew more (t5). The trunk runs from the clock pin on the west edge over the lane-pair
+columns, between the macro columns, and along the south strip, where the tree builder's clusters put it; it is not
+drawn by hand. The trunk keeps the tree builder's own non-default rule on its upper half of levels; the plain rule
+on every net drew more (t6), and double spacing on every clock net saved 1 mW but left overflow (t9). Clock nets
+route on Metal2 to Metal5 with the signals.
+
+The macros are clocked early by 0.6 ns, the middle of their bounds of 0.3 to 0.9 ns, from their own buffers, each
+on a node of the ungated tree within 600 um that has room for one more load, measured again and taken again for up
+to four rounds. The clock stage fails if any advance lies outside the bounds. The clk_cfg tree is delayed at its
+root to the clk_core mean, as in release 1.0, and the clk_cfg pin skew that the integration datasheet allows the
+chip, 80 ps late and 215 ps early, is a term of release 1.2's mode constraints. The repair may size and buffer data
+paths only. Clock buffers keep two free sites on either side, as run r09 gave them for the drop.
+
+Hold is repaired on the estimates to 0.1 ns and on the routed wires to 30 ps, the sign-off aim of 20 ps and the 7
+ps by which the flow read hold better than sign-off in release 1.0, rounded up (review row L9). The data path is not
+downsized for power in the released layout: trial C4 made cells smaller on paths with setup slack at the clock
+stage, saved 0.07 mW on the workload and left a setup miss of 0.104 ns on routed wires. Together with hold padded
+to 50 ps before routing (trial C9) it saved 0.50 mW and met the workload aim, but the recovery ran after the
+clk_cfg root was balanced and left the clk_cfg registers 0.208 ns late, over the clock check's 0.19 ns; the next
+layout is to balance the root after it.
+
+Local straps go over the hot spots of the new layout's own drop map. On layout C2 the map put three spots, all far
+inside the limit, and straps over them gave a placement that missed setup by 0.42 ns (trial C3), so the layout has
+none and its hot squares are listed in run r12's drop table.
+
+10.3 Budget
+-----------
+
+Each tree was judged at the clock stage on the placed design by ``make lp-clock-power``
+(``flow/clock_power.tcl``): the clock network's power at the typical corner on estimated wires, with each gate's
+output at the clock's activity for the virus and at its open share in release 1.1's workload run for the workload
+(``scripts/gate_shares.py``). The trials, t0 to t13 and C1 to C6, are given in run r12's record with the reason for
+each.
+
+Tree t2 removes 2,457 buffers against release 1.0, some 19 mW on the virus and 6.3 mW on the workload at the clock
+stage. The estimate reads the sign-off figure 5 to 6% high (0.939 to 0.950 on three trees), so t2 was expected at
+about 64 mW on the virus, short of the 61.8 mW aim by some 2 mW, and came out at 63.7 mW. The macro taps with room
+and rounds (review row L7) took a further 2 mW, and layout C2 reads 65.6 mW at the clock stage, 65.2 mW on its own
+extraction and 61.65 mW at sign-off. On the workload the budget expected about 149 mW, 4.4% below release 1.1's
+156.0 mW; C2 gave 148.41 mW, 4.85% below, against the aim of 5% (148.19 mW). Six further attempts on the
+workload (C4 to C9 in run r12) are recorded; only C9 met it, and C9 fails the clock check. The registers' own power moved by less
+than 0.6 mW, so the slower clock edges cost little there.
+
+The buffers removed are about 35,000 um2, about 1 point of utilization. Hold repair added 365 hold buffers against
+release 1.1 (about 3,600 um2): the clock skew terms pad the transfers between the two clocks, and the routed hold
+margin of 30 ps adds some 245 on routed wires. C2 fills 67.9% of the core against 68.94% in release 1.1.
+
+=======================================  ===========  ===========  ===============
+figure                                   release 1.1  budget       release 1.2 (C2)
+=======================================  ===========  ===========  ===============
+clock power on the virus, sign-off       82.39 mW     <= 61.8 mW   61.65 mW
+workload, power ratio run                155.98 mW    <= 148.19    148.41 mW
+clk_core tree buffers                    6,625        about 4,200  4,180
+hold buffers                             1,235        not set      1,600
+utilization                              68.94%       <= 68.5%     67.9%
+mean insertion, slow corner              1.917 ns     about 2.1    2.165 ns
+=======================================  ===========  ===========  ===============

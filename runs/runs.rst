@@ -39,4 +39,8 @@ r10  72a0722  sign-off   +0.114    0.00      +0.053               0    110,856 c
 r10  a5f28b9  release    +0.114    0.00      +0.053               0    release 1.0           r10_release.rst
 r11  70cd524  ECO route  +0.103    0.00      +0.060     0         0    flow, after 2 rounds  r11_eco.rst
 r11  70cd524  sign-off   +0.113    0.00      +0.053               0    110,683 cells synth.  r11_eco.rst
+r12  d0bd32b  groute     0.00      0.00      +0.10      0              core 5.25 mm2         r12_clock_tree.rst
+r12  d0bd32b  route      +0.154    0.00      +0.075     0         0    release 1.2, C2       r12_clock_tree.rst
+r12  d0bd32b  route      -0.416    -3.87     +0.070     1         0    trial C3, straps      r12_clock_tree.rst
+r12  d0bd32b  route      -0.104    -0.39     +0.076     0         0    trial C4, recovery    r12_clock_tree.rst
 ===  =======  =========  ========  ========  =========  ========  ===  ====================  ===============================

@@ -13,6 +13,74 @@ lane pairs in the south, each pair's north part with its spectrum column, the re
 and the south strip with the pin registers and the egress queue, each region in its own colour. Release 1.1 changes
 cells of the hop controller in the west spine only (`runs/r11/eco_area.png`).
 
+## Release 1.2
+
+Release 1.2 is a new layout of release 1.1's netlist with the footprint of release 1.0, made to recover power and
+area from the clock network (run r12, `runs/r12_clock_tree.rst`; plan and budget in section 10 of `doc/plan.rst`,
+review rows L1 to L14 in section 5 of `doc/design_review.rst`). Function, ports, pins and their order, outline,
+supply taps and register map are release 1.1's. `make lp-finish` lays out `build/tfe-eco/synth.v` in
+`build/tfe-lp` through release 1.0's stage files with `flow/lp_settings.tcl` and its own clock stage
+(`flow/lp_clock.tcl`): clock leaves filled towards the kit's fanout limit of 8 within 150 um, register clock slew
+up to 0.18 ns at the slow corner, and macro clock taps that refuse a full net and are measured again until they
+stand 0.3 to 0.9 ns ahead. Its final DEF (MD5 370e2b64) came out the same in three builds. Nothing that a stage of
+release 1.0 or 1.1 reads changed: `make release-defs` rebuilds their final DEFs as 5311168f and 5d35b675 and fails
+on any other sum, and is seen to fail on a changed DEF (`make release-defs-fault`).
+
+`signoff run signoff/tfe_lp.toml --record` on the layout (commit f2bb062 holds its record) printed
+
+    SIGNOFF PASS tfe-lp: 31 passed; not applicable: rebuilt, levels, record
+
+with the goal of at most 61.8 mW of clock network power met at 61.65 mW and the `[frozen]` check holding release
+1.0's pins, pin order and outline (`runs/r12/signoff_record.txt`). RELEASE_PLACEHOLDER
+
+![release 1.2 clock tree](runs/r12/clock_tree.png)
+
+The picture is release 1.2's clk_core tree, in the style of run r09's (`make images` on the layout;
+`runs/r12/layout.png` and `runs/r12/congestion.png` give the layout by region and the global-route congestion).
+
+The three releases side by side (sign-off figures unless marked; release 1.0 from run r10 and r09, release 1.1 from
+run r11 and this session's measure of its layout, release 1.2 from run r12):
+
+| figure | release 1.0 | release 1.1 | release 1.2 |
+|---|---|---|---|
+| setup, slow corner, max RC (aim +50 ps) | +0.114 ns | +0.113 ns | +0.149 ns |
+| setup, typical and fast corners | +1.14, +1.71 ns | +1.140, +1.713 ns | +1.303, +1.847 ns |
+| hold, fast corner, min RC (aim +20 ps) | +0.053 ns | +0.053 ns | +0.070 ns (shift), +0.071 ns (func, bist) |
+| clock network power on the virus (clock_power_mw) | 82.4 mW (r09) | 82.39 mW | 61.65 mW (goal at most 61.8) |
+| power on the virus | 299.8 mW | 299.6 mW | 277.25 mW |
+| workload power, power ratio run | 0.156 W | 155.98 mW | 148.41 mW, 4.85% below release 1.1 (aim 5%) |
+| clk_core tree buffers ahead of and behind the gates | 1,487 and 5,159 (r09) | 1,467 and 5,158 | 1,217 and 2,963 |
+| hold buffers | not counted | 1,235 | 1,600 |
+| mean clk_core insertion, slow and fast | 1.909, 0.868 ns | 1.917, 0.870 ns | 2.165, 0.950 ns |
+| clock skew (the command's) | 0.46 ns | 0.46 ns | 0.36 ns |
+| clk_cfg pin skew allowed, late and early (datasheet method) | 80, 215 ps | 80, 215 ps | 215, 395 ps; 80 and 215 ps timed in the constraints |
+| utilization after tree and repair | 68.89% | 68.94% | 67.94% (bound 68.5%) |
+| drop at 1.25 times the virus, VDD and VSS | 13.70, 14.96 mV | 13.70, 14.96 mV | 13.91, 14.32 mV |
+| hot squares over 1 mV above their row's median | 7, two of them in named spots | as release 1.0 | 13, listed (no local straps) |
+| placed cells without fill | 141,589 | 142,031 | 138,479 |
+| cells after synthesis | 110,856 | 110,683 | 110,683 (release 1.1's netlist) |
+
+What is open in release 1.2:
+
+- The workload power is 4.85% below release 1.1's, against an aim of 5%: 0.23 mW over the bound. `make
+  lp-workload-saving` fails on it and stays in as a listed miss. Six attempts on its causes (trials C4 to C9 of run
+  r12: power recovery on the data path, less hold padding, a looser skew bound, wider spacing on the always-running
+  trunk, and two combinations) are recorded. Only C9, recovery with less hold padding, reached 5.17%, but its
+  clk_cfg register mean stands 0.208 ns after clk_core's against the clock check's 0.19 ns, and its clock power
+  would sit at the goal; it was found while C2's sign-off ran and is left to the next layout.
+- The drop's hot-spot rule is not met: 13 squares stand 1.00 to 1.88 mV over their row's median, listed in
+  `runs/r12/ir_table.rst`, all with at least 9.6 mV of the 24 mV limit left. Local straps over them (trial C3) gave
+  a placement that missed setup by 0.42 ns, so the layout has none.
+- The flow constraint meant to take the clk_cfg skew term back from the shift-mode stand-in for the AXI outputs has
+  the wrong sign (review row L8): 40 cfg outputs are driven by a hold cell, against one in release 1.1. Sign-off
+  holds their port budgets; the sign is to be turned in the next layout.
+- Release 1.2 holds 365 more hold buffers than release 1.1, and its mean insertion is 0.25 ns longer at the slow
+  corner; the port budgets, counted from the clock pin, move with it (integration datasheet, section 13).
+- `make signoff` of all three releases from a clean checkout was not run, and release 1.1's full `make signoff` from
+  a clean checkout is still open: see below.
+- Trials t0 to t13 and C1 ran on an earlier machine whose build folder was lost; their figures are those written
+  down at the time, without logs (run r12).
+
 ## Release 1.1
 
 Release 1.1 is commit e314365, run r11 (`runs/r11_eco.rst`); later commits change only its records and documents.
@@ -166,7 +234,15 @@ elsewhere.
     make eco              # repair on the routed and extracted layout
     make finish views     # GDS, the hand-off views with the virus activity and the manifest
     make check-floorplan  # floorplan, scan and layer targets on the placed design
-    make signoff          # the full sign-off run, then every own check, for release 1.0 and then release 1.1
+    make signoff          # the three layouts in turn, then the full sign-off run and every own check of
+                          # releases 1.0, 1.1 and 1.2 (signoff-tfe, signoff-eco, signoff-lp)
+    make signoff-lp       # release 1.2 alone: release 1.0's layout first, the earlier DEFs' sums, its sign-off
+                          # run and its own checks (signoff-tfe and signoff-eco likewise for 1.0 and 1.1)
+    make lp-finish        # release 1.2: release 1.1's netlist laid out anew in build/tfe-lp
+    make lp-own-checks    # the own checks on release 1.2's layout, after its sign-off run
+    make release-defs     # releases 1.0 and 1.1 rebuilt to their committed final DEF sums
+    make lp-clock-power   # clock network power of a release 1.2 stage, by tree part, on both activities
+    make clock-measure    # clock network figures of a routed layout (MEASURE_BUILD, release 1.1's by default)
     make eco-finish       # release 1.1: patched sources, their synthesis and the ECO on release 1.0's layout
     make eco-own-checks   # the own checks on the ECO's layout, after its sign-off run
     make eco-hop-noise    # steady and detection cases over 16 noise seeds, on both releases
@@ -181,11 +257,18 @@ which runs the sign-off command's lock, design, bench, mutant and coverage check
 its patched copy), the four-state reset check, the model's candidate schedule and the formal proofs of the two
 surviving mutants with their fault run, then the full flow to GDS with its landing check (router violations,
 global-route overflow and slack on extracted wires), the floorplan check and the early sign-off run, then release
-1.1's ECO stage with its frozen-table and route checks and the command's frozen check, and then the own checks of
+1.1's ECO stage with its frozen-table and route checks and the command's frozen check, then the sums of release
+1.0's and 1.1's final DEFs with their fault, release 1.2's layout with its route checks and the command's frozen
+check on it, and then the own checks of
 release 1.0's final layout: equivalence, scan shift with its cut-chain fault, gate-level BIST, layout and clock-tree
-figures, and the hand-off views with their check. `make signoff` runs the full sign-off command and then all own
-checks (`make own-checks`) for release 1.0, and then the same for release 1.1 (`make signoff-eco`), which adds the
-virus-to-workload power ratio on the final netlist and the IR maps with their fault run; the power ratio's gate-level
-build takes about half an hour, so CI leaves it out, and the ECO's full sign-off and own checks are left to `make
-signoff`. `make images` draws the layout, the global-route congestion map
+figures, and the hand-off views with their check. `make signoff` builds the three layouts and then runs the full
+sign-off command and all own checks of release 1.0 (`make signoff-tfe`, `make own-checks`), release 1.1 (`make
+signoff-eco`) and release 1.2 (`make signoff-lp`), one after the other, each with a log in `build/`; with
+SIGNOFF_SIDE=1 they run side by side. The own checks add the virus-to-workload power ratio on the final netlist, the
+IR maps with their fault run, and for release 1.2 the LEF comparison with release 1.0's, the clock network figures
+and the workload saving against release 1.1. The power ratio's gate-level build and runs take about twenty minutes
+a release, so CI leaves them out, and the full sign-off runs and own checks are left to `make signoff`. On this
+machine (15 cores, 47 GB) release 1.2's full sign-off run took 87 minutes at 6 jobs beside layout trials, and a full
+run uses up to about 30 GB: two side by side with other work ran out of memory in run r12, so `make signoff` runs
+them in turn unless told. `make images` draws the layout, the global-route congestion map
 and the clk_core tree.
