@@ -180,7 +180,7 @@ clock-measure:
 # holds release 1.2's bound of 68.5%.
 LP_BENCH  = $(ECO_BENCH)
 LP_CHECKS = check-floorplan check-route check-layout check-clocks scan-shift scan-shift-fault bist-gate \
-            equivalence check-views power-ratio ir-maps
+            equivalence check-views power-ratio ir-maps ir-maps-fault
 
 lp-check-route: lp-finish
 	@$(LP_MAKE) check-route

@@ -49,9 +49,9 @@ run r11 and this session's measure of its layout, release 1.2 from run r12):
 | clock network power on the virus (clock_power_mw) | 82.4 mW (r09) | 82.39 mW | 61.65 mW (goal at most 61.8) |
 | power on the virus | 299.8 mW | 299.6 mW | 277.25 mW |
 | workload power, power ratio run | 0.156 W | 155.98 mW | 148.41 mW, 4.85% below release 1.1 (aim 5%) |
-| clk_core tree buffers ahead of and behind the gates | 1,487 and 5,159 (r09) | 1,467 and 5,158 | 1,217 and 2,963 |
+| clk_core tree buffers ahead of and behind the gates | 1,487 and 5,159 (r09) | 1,467 and 5,158 (own measure) | 1,217 and 2,963 |
 | hold buffers | not counted | 1,235 | 1,600 |
-| mean clk_core insertion, slow and fast | 1.909, 0.868 ns | 1.917, 0.870 ns | 2.165, 0.950 ns |
+| mean clk_core insertion, slow and fast | 1.909, 0.868 ns | 1.917, 0.870 ns (own measure) | 2.165, 0.950 ns |
 | clock skew (the command's) | 0.46 ns | 0.46 ns | 0.36 ns |
 | clk_cfg pin skew allowed, late and early (datasheet method) | 80, 215 ps | 80, 215 ps | 215, 395 ps; 80 and 215 ps timed in the constraints |
 | utilization after tree and repair | 68.89% | 68.94% | 67.94% (bound 68.5%) |
