@@ -69,8 +69,9 @@ What is open in release 1.2:
   clk_cfg register mean stands 0.208 ns after clk_core's against the clock check's 0.19 ns, and its clock power
   would sit at the goal; it was found while C2's sign-off ran and is left to the next layout.
 - The drop's hot-spot rule is not met: 13 squares stand 1.00 to 1.88 mV over their row's median, listed in
-  `runs/r12/ir_table.rst`, all with at least 9.6 mV of the 24 mV limit left. Local straps over them (trial C3) gave
-  a placement that missed setup by 0.42 ns, so the layout has none.
+  `runs/r12/ir_table.rst`, all with at least 9.6 mV of the 24 mV limit left. Local straps over the three spots that they
+  form (trial C3) cleared two of them and left 8 squares, but gave a placement that missed setup by 0.42 ns, so the
+  layout has none (maps before and after in `runs/r12` and `runs/r12/trial_c3`).
 - The flow constraint meant to take the clk_cfg skew term back from the shift-mode stand-in for the AXI outputs has
   the wrong sign (review row L8): 40 cfg outputs are driven by a hold cell, against one in release 1.1. Sign-off
   holds their port budgets; the sign is to be turned in the next layout.
