@@ -363,9 +363,10 @@ Hold is repaired on the estimates to 0.1 ns and on the routed wires to 30 ps, th
 ps by which the flow read hold better than sign-off in release 1.0, rounded up (review row L9). The data path is not
 downsized for power in the released layout: trial C4 made cells smaller on paths with setup slack at the clock
 stage, saved 0.07 mW on the workload and left a setup miss of 0.104 ns on routed wires. Together with hold padded
-to 50 ps before routing (trial C9) it saved 0.50 mW and met the workload aim, but the recovery ran after the
-clk_cfg root was balanced and left the clk_cfg registers 0.208 ns late, over the clock check's 0.19 ns; the next
-layout is to balance the root after it.
+to 50 ps before routing (trial C9) it saved 0.50 mW and met the workload aim, but its clk_cfg registers ended
+0.208 ns after the clk_core registers at the slow corner, over the clock check's 0.19 ns. The clock stage leaves the
+clk_cfg root 0.21 ns late at the slow corner in every layout of this tree, since its balance only adds delay cells
+and takes the worse corner; the next layout is to balance it with room at the slow corner.
 
 Local straps go over the hot spots of the new layout's own drop map. On layout C2 the map put three spots, all far
 inside the limit, and straps over them gave a placement that missed setup by 0.42 ns (trial C3), so the layout has

@@ -13,6 +13,14 @@ lane pairs in the south, each pair's north part with its spectrum column, the re
 and the south strip with the pin registers and the egress queue, each region in its own colour. Release 1.1 changes
 cells of the hop controller in the west spine only (`runs/r11/eco_area.png`).
 
+## Status
+
+Release 1.2 (run r12) passes the sign-off command's record and release runs; of its own targets, the workload
+saving (4.85% against 5%) and the drop's hot-spot rule (13 squares listed) are not met, and both are listed below.
+Releases 1.0 and 1.1 stay signed off, and their final DEFs rebuild to the committed sums. The full `make signoff` of
+all three releases from a clean checkout, and release 1.1's own from a clean checkout, have not been run to the end.
+The figures below come from the commits named with them.
+
 ## Release 1.2
 
 Release 1.2 is a new layout of release 1.1's netlist with the footprint of release 1.0, made to recover power and
