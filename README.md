@@ -30,7 +30,7 @@ supply taps and register map are release 1.1's. `make lp-finish` lays out `build
 `build/tfe-lp` through release 1.0's stage files with `flow/lp_settings.tcl` and its own clock stage
 (`flow/lp_clock.tcl`): clock leaves filled towards the kit's fanout limit of 8 within 150 um, register clock slew
 up to 0.18 ns at the slow corner, and macro clock taps that refuse a full net and are measured again until they
-stand 0.3 to 0.9 ns ahead. Its final DEF (MD5 370e2b64) came out the same in three builds. Nothing that a stage of
+stand 0.3 to 0.9 ns ahead. Its final DEF (MD5 370e2b64) came out the same in four builds. Nothing that a stage of
 release 1.0 or 1.1 reads changed: `make release-defs` rebuilds their final DEFs as 5311168f and 5d35b675 and fails
 on any other sum, and is seen to fail on a changed DEF (`make release-defs-fault`).
 
@@ -86,7 +86,13 @@ What is open in release 1.2:
 - Release 1.2 holds 365 more hold buffers than release 1.1, and its mean insertion is 0.25 ns longer at the slow
   corner; the port budgets, counted from the clock pin, move with it (integration datasheet, section 13).
 - `make signoff` of all three releases from a clean checkout was not run, and release 1.1's full `make signoff` from
-  a clean checkout is still open: see below.
+  a clean checkout is still open. A clean clone of release 1.1's last commit (790246f), with an empty build folder,
+  rebuilt release 1.0's final DEF to 5311168f and passed 27 of release 1.0's sign-off checks with none failed; it was
+  then stopped, since it and release 1.2's record run together had run the machine out of memory, which killed the
+  record run (run r12). An earlier attempt ended with the machine it ran on. `make signoff` runs the releases in turn
+  by default since then. Its run time per target is not measured; release 1.2's sign-off run took 87 minutes at 6
+  jobs beside other work, and its own checks (`make lp-own-checks`) 10 minutes with the power ratio's runs already
+  made (about 20 minutes more without).
 - Trials t0 to t13 and C1 ran on an earlier machine whose build folder was lost; their figures are those written
   down at the time, without logs (run r12).
 
