@@ -45,4 +45,5 @@ r12  d0bd32b  route      -0.416    -3.87     +0.070     1         0    trial C3,
 r12  d0bd32b  route      -0.104    -0.39     +0.076     0         0    trial C4, recovery    r12_clock_tree.rst
 r12  f2bb062  route      +0.107    0.00      +0.072     0         0    trial C9              r12_clock_tree.rst
 r12  f2bb062  sign-off   +0.149    0.00      +0.070               0    110,683 cells synth.  r12_clock_tree.rst
+r12  f2bb062  release    +0.149    0.00      +0.070               0    release 1.2           r12_clock_tree.rst
 ===  =======  =========  ========  ========  =========  ========  ===  ====================  ===============================

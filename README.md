@@ -39,7 +39,14 @@ on any other sum, and is seen to fail on a changed DEF (`make release-defs-fault
     SIGNOFF PASS tfe-lp: 31 passed; not applicable: rebuilt, levels, record
 
 with the goal of at most 61.8 mW of clock network power met at 61.65 mW and the `[frozen]` check holding release
-1.0's pins, pin order and outline (`runs/r12/signoff_record.txt`). RELEASE_PLACEHOLDER
+1.0's pins, pin order and outline (`runs/r12/signoff_record.txt`). Then `signoff run
+signoff/tfe_lp.toml --release`, started on commit f2bb062 in the same build, printed
+
+    SIGNOFF PASS tfe-lp: 32 passed; not applicable: rebuilt, levels
+
+with nothing open and the record holding 18 of 18 figures (`runs/r12/signoff_release.txt`). Release 1.2 is that
+layout; later commits change only records, documents and options that the layout does not use. Its own checks
+(`make lp-own-checks`) all passed but the workload saving, the listed miss below.
 
 ![release 1.2 clock tree](runs/r12/clock_tree.png)
 
