@@ -17,7 +17,9 @@ cells of the hop controller in the west spine only (`runs/r11/eco_area.png`).
 
 Release 1.2 (run r12) passes the sign-off command's record and release runs; of its own targets, the workload
 saving (4.85% against 5%) and the drop's hot-spot rule (13 squares listed) are not met, and both are listed below.
-Releases 1.0 and 1.1 stay signed off, and their final DEFs rebuild to the committed sums. The full `make signoff` of
+Releases 1.0 and 1.1 stay signed off, and their final DEFs rebuild to the committed sums. `.ci/run` (`make ci`)
+from a clean clone of commit 0515390, with an empty build folder and an empty HOME, passed all 28 of its steps in 40
+minutes at 8 threads, release 1.2's layout and frozen check among them. The full `make signoff` of
 all three releases from a clean checkout, and release 1.1's own from a clean checkout, have not been run to the end.
 The figures below come from the commits named with them.
 
@@ -30,7 +32,7 @@ supply taps and register map are release 1.1's. `make lp-finish` lays out `build
 `build/tfe-lp` through release 1.0's stage files with `flow/lp_settings.tcl` and its own clock stage
 (`flow/lp_clock.tcl`): clock leaves filled towards the kit's fanout limit of 8 within 150 um, register clock slew
 up to 0.18 ns at the slow corner, and macro clock taps that refuse a full net and are measured again until they
-stand 0.3 to 0.9 ns ahead. Its final DEF (MD5 370e2b64) came out the same in four builds. Nothing that a stage of
+stand 0.3 to 0.9 ns ahead. Its final DEF (MD5 370e2b64) came out the same in five builds, the last from a clean clone. Nothing that a stage of
 release 1.0 or 1.1 reads changed: `make release-defs` rebuilds their final DEFs as 5311168f and 5d35b675 and fails
 on any other sum, and is seen to fail on a changed DEF (`make release-defs-fault`).
 
