@@ -10,7 +10,7 @@ LP_BUILD    ?= build/tfe-lp
 LP_STAMPS    = $(LP_BUILD)/stamps
 LP_NETLIST   = $(ECO_BUILD)/synth.v
 LP_SETTINGS ?= flow/lp_settings.tcl
-LP_COMMON    = flow/lp_stage.tcl $(LP_SETTINGS) $(wildcard constraints/lp/*.sdc) $(FLOW_COMMON)
+LP_COMMON    = flow/lp_stage.tcl flow/lp_setup.tcl $(LP_SETTINGS) $(wildcard constraints/lp/*.sdc) $(FLOW_COMMON)
 
 # The sub-make on release 1.2's folder for the checks and views of
 # release 1.0's rules; the stage rules must never run there.
@@ -35,7 +35,7 @@ $(LP_STAMPS)/$(1).sum: $(2) FORCE
 endef
 
 # $(call lp_stage,STAGE_FILE,LOG) runs a stage in release 1.2's folder.
-lp_stage = FLOW_BUILD=$(LP_BUILD) FLOW_LP_SETTINGS=$(LP_SETTINGS) FLOW_NETLIST=$(LP_NETLIST) FLOW_ECO= FLOW_LP_STAGE=$(1) \
+lp_stage = FLOW_BUILD=$(LP_BUILD) FLOW_LP_SETTINGS=$(LP_SETTINGS) FLOW_NETLIST=$(LP_NETLIST) FLOW_ECO=flow/lp_eco.tcl FLOW_LP_STAGE=$(1) \
            FLOW_CTS_OPTIONS="$(LP_CTS_OPTIONS)" \
            $(PNR) $(PNR_OPTIONS) -log $(LP_BUILD)/logs/$(2).log flow/lp_stage.tcl > /dev/null 2>&1 \
            || { tail -n 30 $(LP_BUILD)/logs/$(2).log; exit 1; }
@@ -47,7 +47,7 @@ $(eval $(call lp_stamp,cts,$(LP_BUILD)/place.odb flow/lp_clock.tcl $(LP_COMMON),
     CTS_OPTIONS=$(LP_CTS_OPTIONS)))
 $(eval $(call lp_stamp,groute,$(LP_BUILD)/cts.odb flow/groute.tcl $(LP_COMMON),THREADS=$(THREADS)))
 $(eval $(call lp_stamp,route,$(LP_BUILD)/groute.odb flow/droute.tcl $(LP_COMMON),THREADS=$(THREADS)))
-$(eval $(call lp_stamp,eco,$(LP_BUILD)/route.odb flow/eco.tcl $(LP_COMMON),THREADS=$(THREADS)))
+$(eval $(call lp_stamp,eco,$(LP_BUILD)/route.odb flow/eco.tcl flow/lp_eco.tcl $(LP_COMMON),THREADS=$(THREADS)))
 $(eval $(call lp_stamp,final,$(LP_BUILD)/eco.odb flow/fill.tcl $(LP_COMMON),THREADS=$(THREADS)))
 $(eval $(call lp_stamp,gds,$(LP_BUILD)/final.def flow/gds_merge.py,$(FLOW_GDS)))
 

@@ -111,6 +111,69 @@ foreach inst $macros {
 estimate_parasitics -placement
 puts "Clock: [llength $idle] tree buffers that drove only macros taken out"
 
+# ---------------- Leaf drivers made smaller
+# The tree builder drives some leaves with an 8 or 16 times buffer, of 3
+# to 7 times a 2 times buffer's input load, over leaves that span no more
+# than the others, and a 4 times buffer over 187 more (run r12, layout
+# C2: 256 and 188 of 3,298 leaves; the 22 largest clock the gates ahead
+# of their gated trees, which run in every cycle of the workload too).
+# Where set, each leaf driver of clk_core and of the gated trees behind
+# it (or, with clock_leaf_scope ungated, of clk_core ahead of the gates
+# only) is taken one size down at a time while the clock slew at its loads
+# stays within the tree's slew aim and their arrival at the slow corner
+# moves later by no more than the bound, both on the placement
+# estimates. The macro taps and the clk_cfg balance below are measured on
+# the tree as it then stands.
+set smaller_buffer {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_2}
+proc leaf_loads {inst} {
+    set pins {}
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+    }
+    return $pins
+}
+proc leaf_state {pins} {
+    set slew 0.0
+    set arrival 0.0
+    foreach pin $pins {
+        set slew    [expr {max($slew, [get_property $pin slew_max])}]
+        set arrival [expr {max($arrival, [get_property $pin arrival_max_rise])}]
+    }
+    list $slew $arrival
+}
+if {$clock_leaf_downsize} {
+    # The leaves of clk_core itself, ahead of the gates, are named for it;
+    # those of the gated trees for the gate's output net.
+    set leaf_pattern [expr {$clock_leaf_scope eq "ungated" ? "clkbuf_leaf_*_clk_core" : "clkbuf_leaf_*"}]
+    set resized 0
+    set steps 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![string match $leaf_pattern $name] || [string match *_clk_cfg $name]} continue
+        set pins [leaf_loads $inst]
+        if {![llength $pins]} continue
+        lassign [leaf_state $pins] slew start
+        set taken 0
+        while {[dict exists $smaller_buffer [[$inst getMaster] getName]]} {
+            set from [[$inst getMaster] getName]
+            replace_cell [get_cells [$inst getName]] [dict get $smaller_buffer $from]
+            estimate_parasitics -placement
+            lassign [leaf_state $pins] slew arrival
+            if {$slew > $clock_leaf_slew || $arrival - $start > $clock_leaf_delay} {
+                replace_cell [get_cells [$inst getName]] $from
+                estimate_parasitics -placement
+                break
+            }
+            set taken 1
+            incr steps
+        }
+        incr resized $taken
+    }
+    puts "Clock: $resized leaf drivers of clk_core made smaller by $steps sizes in all"
+}
+
 proc clock_arrival {pin corner} {
     with_output_to_variable text { report_arrival -scene $corner -digits 4 $pin }
     if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {

@@ -25,6 +25,18 @@ set gates_at_sinks     {}
 set clock_wire_spacing {}
 set clock_wire_spacing_scope all
 
+# Leaf drivers of clk_core are not made smaller (1: one size down at a
+# time while the clock slew at the leaf's loads stays within
+# clock_leaf_slew and their slow-corner arrival moves later by at most
+# clock_leaf_delay, ns).
+set clock_leaf_downsize 0
+set clock_leaf_scope    all
+# The same in the first round of the routed repair, on extracted wires
+# (flow/lp_eco.tcl; 0: not done).
+set clock_leaf_eco      0
+set clock_leaf_slew     0.18
+set clock_leaf_delay    0.02
+
 # ---------------- Early macro clock
 # Aimed at the middle of the bounds that release 1.0's plan derived
 set macro_clock_advance  0.6
