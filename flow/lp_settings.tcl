@@ -25,15 +25,18 @@ set gates_at_sinks     {}
 set clock_wire_spacing {}
 set clock_wire_spacing_scope all
 
-# Leaf drivers of clk_core are not made smaller (1: one size down at a
-# time while the clock slew at the leaf's loads stays within
-# clock_leaf_slew and their slow-corner arrival moves later by at most
-# clock_leaf_delay, ns).
+# Leaf drivers of clk_core are not made smaller at the clock stage (1:
+# one size down at a time while the clock slew at the leaf's loads stays
+# within clock_leaf_slew and their slow-corner arrival moves later by at
+# most clock_leaf_delay, ns). Done there, the repair on estimated wires
+# lost the gain and missed setup by 82 ps (run r12, trial C12).
 set clock_leaf_downsize 0
 set clock_leaf_scope    all
-# The same in the first round of the routed repair, on extracted wires
-# (flow/lp_eco.tcl; 0: not done).
-set clock_leaf_eco      0
+# They are made smaller in the first round of the routed repair instead,
+# on the extracted wires (flow/lp_eco.tcl): 135 drivers, 0.45 mW of the
+# virus's clock power on the flow's extraction, setup and hold unchanged
+# (trial C14, the released layout).
+set clock_leaf_eco      1
 set clock_leaf_slew     0.18
 set clock_leaf_delay    0.02
 
@@ -48,10 +51,27 @@ set macro_tap_reach      600
 # ---------------- Repair
 # Hold is repaired on the routed wires to the sign-off aim of 20 ps and
 # the 7 ps by which the flow read hold better than sign-off in release
-# 1.0, rounded up.
+# 1.0, rounded up. Before routing it is padded to 50 ps, not release
+# 1.0's 100 ps: the routed repair closes the rest, and the padding on
+# estimated wires cost workload power (run r12, trials C5 and C9).
 set routed_hold_margin   0.03
+set hold_margin          0.05
 
 # ---------------- Power recovery
 # Share of the paths with setup slack over the margin whose cells the
-# clock stage may make smaller (0: none).
-set recover_power        0
+# clock stage may make smaller (0: none). All of them: with the hold
+# padding above, this saved 0.5 mW of the workload (trial C9).
+set recover_power        100
+
+# ---------------- Global route
+# Metal2 keeps 60% of its tracks, against release 1.0's 55%: with the
+# settings above, global route left one track over Metal2's adjusted
+# capacity on three to four tile edges beside the cfg_wdata pins while
+# detailed routing ended clean (trial C10), and at 60% none (trial C13).
+# The placer does not read the adjustment.
+set layer_adjustment {
+    Metal2  0.40
+    Metal3  0.25
+    Metal4  0.1
+    Metal5  0.15
+}

@@ -3,7 +3,7 @@
 #           shift strobe's stand-in mended
 # ------------------------------------------------------------------
 
-# Built with: make lp-finish LP_BUILD=build/lp-c10 LP_SETTINGS=flow/lp_trials/c10.tcl
+# Built at commit 43b6045, before its settings became release 1.2's, with: make lp-finish LP_BUILD=build/lp-c10 LP_SETTINGS=flow/lp_trials/c10.tcl
 # The settings of C9 (hold padded to 50 ps before routing, power recovery
 # on the data path at the clock stage), on the flow whose clk_cfg balance
 # keeps a coarse delay cell only while no corner turns late

@@ -3,7 +3,7 @@
 #           more vertical capacity at global route
 # ------------------------------------------------------------------
 
-# Built with: make lp-finish LP_BUILD=build/lp-c11 LP_SETTINGS=flow/lp_trials/c11.tcl
+# Built at commit 43b6045, before its settings became release 1.2's, with: make lp-finish LP_BUILD=build/lp-c11 LP_SETTINGS=flow/lp_trials/c11.tcl
 # C10's settings. The 35 leaf drivers of clk_core ahead of the gates are
 # taken down in size at the clock stage within the tree's slew aim and
 # 20 ps of arrival, for clock power (C10 read 61.797 mW at sign-off

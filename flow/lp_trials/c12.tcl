@@ -3,7 +3,7 @@
 #           trees in the downsizing
 # ------------------------------------------------------------------
 
-# Built with: make lp-finish LP_BUILD=build/lp-c12 LP_SETTINGS=flow/lp_trials/c12.tcl
+# Built at commit 43b6045, before its settings became release 1.2's, with: make lp-finish LP_BUILD=build/lp-c12 LP_SETTINGS=flow/lp_trials/c12.tcl
 # C11's settings, with every leaf driver of clk_core and of the gated
 # trees behind it taken down in size at the clock stage within the tree's
 # slew aim and 20 ps of arrival. C11 took only 10 of its 35 leaves down.

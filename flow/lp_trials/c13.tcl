@@ -3,7 +3,7 @@
 #           global route
 # ------------------------------------------------------------------
 
-# Built with: make lp-finish LP_BUILD=build/lp-c13 LP_SETTINGS=flow/lp_trials/c13.tcl
+# Built at commit 43b6045, before its settings became release 1.2's, with: make lp-finish LP_BUILD=build/lp-c13 LP_SETTINGS=flow/lp_trials/c13.tcl
 # C10's settings. C10's global route left 3 to 4 tile edges one track
 # over the adjusted capacity of Metal2, in the west strip beside the
 # cfg_wdata pins (x = 14 to 151 um, y = 604 to 907 um), while its

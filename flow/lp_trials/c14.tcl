@@ -3,7 +3,7 @@
 #           routed wires
 # ------------------------------------------------------------------
 
-# Built with: make lp-finish LP_BUILD=build/lp-c14 LP_SETTINGS=flow/lp_trials/c14.tcl
+# Built at commit 43b6045, before its settings became release 1.2's, with: make lp-finish LP_BUILD=build/lp-c14 LP_SETTINGS=flow/lp_trials/c14.tcl
 # C13's settings (C10's with Metal2 keeping 60% of its tracks at global
 # route). C13 read 65.38 mW of clock power on its own extraction, which
 # the calibration puts at the goal of 61.8 mW. The leaf drivers are taken

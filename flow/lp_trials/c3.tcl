@@ -2,7 +2,7 @@
 # c3.tcl   Trial C3 of run r12: local straps over C2's hot spots
 # ------------------------------------------------------------------
 
-# Built with: make lp-finish LP_BUILD=build/lp-c3 LP_SETTINGS=flow/lp_trials/c3.tcl
+# Built at commit 9f41eda, on the flow of layout C2, with: make lp-finish LP_BUILD=build/lp-c3 LP_SETTINGS=flow/lp_trials/c3.tcl
 # The three hot spots of the released layout's own drop map at 1.25
 # times the virus, as west, south, east and north edges in um.
 source flow/lp_settings.tcl
