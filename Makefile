@@ -204,10 +204,13 @@ $(BUILD)/layout.png: $(BUILD)/final.def $(BUILD)/place.def scripts/layout_pictur
 # The global-route stage writes its guides beside its database.
 $(BUILD)/reports/groute.guide: $(BUILD)/groute.odb ;
 
-$(BUILD)/congestion.png: $(BUILD)/groute.def $(BUILD)/reports/groute.guide flow/settings.tcl \
+# PICTURE_SETTINGS: the settings files whose layer adjustments the
+# layout's global route read, in turn.
+PICTURE_SETTINGS ?= flow/settings.tcl
+$(BUILD)/congestion.png: $(BUILD)/groute.def $(BUILD)/reports/groute.guide $(PICTURE_SETTINGS) \
                          scripts/congestion_map.py $(PICTURE_COMMON)
 	$(PYTHON_EXE) scripts/congestion_map.py --def $(BUILD)/groute.def --guide $(BUILD)/reports/groute.guide \
-	    --tech-lef $(FLOW_TECH_LEF) --macro-lef $(FLOW_MACRO_LEFS) --settings flow/settings.tcl --png $@
+	    --tech-lef $(FLOW_TECH_LEF) --macro-lef $(FLOW_MACRO_LEFS) --settings $(PICTURE_SETTINGS) --png $@
 
 $(BUILD)/clock_tree.png: $(BUILD)/final.def scripts/clock_tree_picture.py $(PICTURE_COMMON)
 	$(PYTHON_EXE) scripts/clock_tree_picture.py --def $(BUILD)/final.def \

@@ -19,7 +19,7 @@ LP_MADE      = synth.v floorplan.odb place.odb cts.odb groute.odb route.odb eco.
 LP_MAKE      = $(MAKE) --no-print-directory BUILD=$(LP_BUILD) RTL_FILES="$(ECO_RTL)" \
                $(addprefix -o $(LP_BUILD)/,$(LP_MADE))
 
-.PHONY: lp-floorplan lp-place lp-cts lp-groute lp-route lp-eco lp-finish lp-clock-power release-defs release-defs-fault \
+.PHONY: lp-images lp-floorplan lp-place lp-cts lp-groute lp-route lp-eco lp-finish lp-clock-power release-defs release-defs-fault \
         lef-footprint lef-footprint-fault clock-measure lp-workload-saving \
         lp-check-route lp-views lp-own-checks signoff-lp
 
@@ -78,6 +78,11 @@ $(LP_BUILD)/final.gds: $(LP_STAMPS)/gds.sum
 
 $(LP_BUILD)/%.def: $(LP_BUILD)/%.odb ;
 $(LP_BUILD)/final.v $(LP_BUILD)/final.spef $(LP_BUILD)/final_max.spef $(LP_BUILD)/final_min.spef: $(LP_BUILD)/final.odb ;
+
+# Pictures of the layout; the congestion map takes release 1.2's layer
+# adjustments.
+lp-images: lp-finish
+	@$(LP_MAKE) images PICTURE_SETTINGS="flow/settings.tcl $(LP_SETTINGS)"
 
 lp-floorplan: $(LP_BUILD)/floorplan.odb
 lp-place:     $(LP_BUILD)/place.odb

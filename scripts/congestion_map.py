@@ -68,13 +68,16 @@ def read_obstruction_layers(paths):
     return layers
 
 
-# Layers and adjustments of global routing, as the flow's settings give them
-def read_settings(path):
-    script = f"source {path}\nputs $signal_layers\nputs [concat {{*}}$layer_adjustment]\n"
+# Layers and adjustments of global routing, as the flow's settings give them;
+# several files are read in turn, as a release's own settings follow the
+# common ones.
+def read_settings(paths):
+    sources = "".join(f"source {path}\n" for path in paths)
+    script = f"{sources}puts $signal_layers\nputs [concat {{*}}$layer_adjustment]\n"
     result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True)
     lines = result.stdout.splitlines()
     if result.returncode or len(lines) != 2:
-        fail(f"cannot source {path}: {result.stderr.strip()}")
+        fail(f"cannot source {' '.join(paths)}: {result.stderr.strip()}")
     adjustments = lines[1].split()
     return lines[0].strip(), dict(zip(adjustments[0::2], (float(value) for value in adjustments[1::2])))
 
@@ -216,8 +219,8 @@ def main():
     parser.add_argument("--guide", required=True, help="route guides of the same stage")
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--macro-lef", nargs="+", required=True)
-    parser.add_argument("--settings", required=True,
-                        help="flow settings with signal_layers and layer_adjustment")
+    parser.add_argument("--settings", nargs="+", required=True,
+                        help="flow settings with signal_layers and layer_adjustment, read in turn")
     parser.add_argument("--png", required=True)
     parser.add_argument("--width", type=int, default=1600, help="picture width in pixels")
     args = parser.parse_args()
