@@ -46,4 +46,9 @@ r12  d0bd32b  route      -0.104    -0.39     +0.076     0         0    trial C4,
 r12  f2bb062  route      +0.107    0.00      +0.072     0         0    trial C9              r12_clock_tree.rst
 r12  f2bb062  sign-off   +0.149    0.00      +0.070               0    110,683 cells synth.  r12_clock_tree.rst
 r12  f2bb062  release    +0.149    0.00      +0.070               0    release 1.2           r12_clock_tree.rst
+r12  43b6045  route      +0.103    0.00      +0.061     3         0    trial C10             r12_clock_tree.rst
+r12  43b6045  route      +0.103    0.00      +0.069     0         0    trial C13, Metal2     r12_clock_tree.rst
+r12  43b6045  route      +0.104    0.00      +0.069     0         0    trial C14, leaves     r12_clock_tree.rst
+r12  43b6045  route      +0.117    0.00      +0.070     1         0    trial C15, stand-in   r12_clock_tree.rst
+r12  3736e2d  route      +0.104    0.00      +0.069     0         0    release 1.2, C14      r12_clock_tree.rst
 ===  =======  =========  ========  ========  =========  ========  ===  ====================  ===============================
