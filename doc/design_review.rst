@@ -214,11 +214,11 @@ L2    serious   The virus opens every gate, so its clock power cannot tell  Each
                                                                             the workload gains too.                     148.41 mW (run r12)
 L3    serious   The datasheet allows the chip 80 ps late and 215 ps early   The allowance is a skew term of release     the sign-off slack of release 1.2 in func and
                 clk_cfg skew from the hold slack of release 1.0; a new      1.2's mode constraints (inter-clock         bist at every corner with the term; the
-                tree with only the 20 ps floor can leave less, and a chip   uncertainty), so the command times it.      transfer slacks of run r12 allow 215 ps late
-                built to the datasheet fails hold.                                                                      and 395 ps early
-L4    serious   Hold is repaired on routed wires only where it fails, so a  Release 1.2's routed hold margin is set at  sign-off hold slack, +0.070 ns; 1,600 hold
-                new trunk can end at +5 ps, and a higher margin pads some   the floor, and each tree is judged with     buffers against 1,235, counted in run r12;
-                1,000 buffers.                                              its hold buffers.                           make check-layout with the 68.5% bound (67.9%)
+                tree with only the 20 ps floor can leave less, and a chip   uncertainty), so the command times it.      transfer slacks of C14 allow 185 ps late
+                built to the datasheet fails hold.                                                                      and 390 ps early
+L4    serious   Hold is repaired on routed wires only where it fails, so a  Release 1.2's routed hold margin is set at  sign-off hold slack, +0.066 ns; 1,724 hold
+                new trunk can end at +5 ps, and a higher margin pads some   the floor, and each tree is judged with     buffers against 1,235 in layout C14 (run r12);
+                1,000 buffers.                                              its hold buffers.                           make check-layout with the 68.5% bound (67.7%)
 ====  ========  ==========================================================  ==========================================  ==============================================
 
 The plan of section 10 of the design plan, with the first trials of its budget, was then read afresh against the
@@ -227,31 +227,31 @@ requirements, the budget and the flow's files, and its findings are given in the
 ====  ========  ==========================================================  ==========================================  ==============================================
 id    severity  failing case                                                fix                                         covered by
 ====  ========  ==========================================================  ==========================================  ==============================================
-L5    serious   The budget's best tree (t2) reads 63.7 mW at sign-off       Further trials with a cause each (t9 to     sign-off goal clock_power_mw, met at 61.65 mW.
-                against 61.8 mW, and its workload saving of 6.6 mW is 4.2%  t13, C1 to C9, run r12), recorded as        The workload aim is not met: 4.85% (make
-                against 5%.                                                 attempts where they fail.                   lp-workload-saving fails); six attempts in run
-                                                                                                                        r12, of which only C9 reached 5.17% and fails
-                                                                                                                        the clock check
+L5    serious   The budget's best tree (t2) reads 63.7 mW at sign-off       Further trials with a cause each (t9 to     sign-off goal clock_power_mw, 61.42 mW on
+                against 61.8 mW, and its workload saving of 6.6 mW is 4.2%  t13, C1 to C15, run r12), recorded as       layout C14, whose workload is 5.14% below
+                against 5%.                                                 attempts where they fail.                   release 1.1's (make lp-workload-saving); the
+                                                                                                                        first layout, C2, read 61.65 mW and 4.85%
 L6    minor     The estimate was calibrated on release 1.0's tree alone,    Each step is read again on the routed       the calibration table of run r12: sign-off
                 and the steps to the own extraction and to sign-off differ  trees.                                      against the estimate 0.950, 0.943 and 0.939 on
                 between trees.                                                                                          three trees
-L7    serious   The macros' advance came out 0.335 to 0.999 ns at the       The tap search takes the nearest node       clock stage log; make check-clocks: 0.413 to
-                clock stage, with a warning only: the search accepted far   within reach and a window of the target,    0.676 ns at the slow corner on routed wires
+L7    serious   The macros' advance came out 0.335 to 0.999 ns at the       The tap search takes the nearest node       clock stage log; make check-clocks: 0.404 to
+                clock stage, with a warning only: the search accepted far   within reach and a window of the target,    0.679 ns at the slow corner on routed wires
                 nodes within a 0.4 ns window, and a far node's wire breaks  measures each tap's delay as it stands and  (run r12)
                 the delay that the target allowed for.                      takes it again for up to four rounds; the
                                                                             stage fails outside 0.3 to 0.9 ns.
-L8    serious   The flow's stand-in for the shift strobe holds the AXI      Release 1.2's flow constraints were to      not fixed: in layout C2, 40 of the cfg outputs
-                outputs against clk_core, and the clk_cfg skew term made    take the early allowance back on that       are driven by a hold cell, against one in
-                it a 0.265 ns hold check, padding 41 outputs that sign-off  stand-in. The line gives the minimum        release 1.1 (run r12); sign-off holds their
-                never checks with that skew.                                output delay as -0.215 ns where +0.215 ns   port budgets
-                                                                            takes it back, so it adds to the check.
-                                                                            Open: the sign is to be turned in the next
-                                                                            layout.
+L8    serious   The flow's stand-in for the shift strobe holds the AXI      Release 1.2's flow constraints take the     partly: 24 of the 41 cfg outputs of C14 carry
+                outputs against clk_core, and the clk_cfg skew term made    early allowance back with a minimum output  a hold cell (C2: 40, release 1.1: one). Trial
+                it a 0.265 ns hold check, padding 41 outputs that sign-off  delay of +0.215 ns (layout C14), where C2   C15 took the 0.0 ns away first and left 24
+                never checks with that skew.                                had -0.215 ns. Open: the common file's      padded again, whose clk_cfg registers are
+                                                                            0.0 ns on the same clock stays beside it,   clocked about 0.1 ns before the clk_core mean
+                                                                            since with -add_delay the timer keeps both  at the fast corner; it overflowed one tile
+                                                                            and checks the worse, so the check stays    edge and was not released (run r12)
+                                                                            at 0.265 ns.
 L9    serious   The flow read hold 7 ps better than sign-off in release     The routed hold margin is 30 ps.            sign-off hold slack at the fast corner (run
                 1.0, so a routed margin of 20 ps leaves about 13 ps.                                                    r12)
-L10   serious   Utilization has little room: the first routed trial came    Clock and hold buffer areas are in the      make check-layout on release 1.2: 67.9%; trial
-                to 68.4% against 68.5%, with 1,750 hold buffers (17,324     budget; the utilization check of release    C3 reached 68.5% and was rejected
-                um2).                                                       1.2 holds 68.5%.
+L10   serious   Utilization has little room: the first routed trial came    Clock and hold buffer areas are in the      make check-layout on release 1.2: 67.7% (C14;
+                to 68.4% against 68.5%, with 1,750 hold buffers (17,324     budget; the utilization check of release    C2: 67.9%); trials C3 and C12 reached 68.5%
+                um2).                                                       1.2 holds 68.5%.                            and were rejected
 L11   minor     The trial table gave no hold buffers, area or slack, and    The table of run r12 gives them for the     run r12 for C2 to C6; the logs of t0 to t13
                 the stage's power log was not kept by trial.                routed trials, each from its own log.       and C1 were lost with an earlier machine's
                                                                                                                         build folder, as run r12 says
@@ -265,4 +265,18 @@ L14   minor     The plan left out the trunk over the macro columns, the     Sect
                 buffer sizes by level, the tree builder's default rule and  were corrected.
                 the macros' floor under insertion, and misstated the
                 gates' distance to their flops.
+L15   serious   The clk_cfg balance keeps a coarse delay cell while it      Release 1.2's stages read their own         clock stage log and make check-clocks on C14:
+                lowers the worse corner's offset, even where it makes a     balance (flow/lp_setup.tcl): a cell of any  +0.035 ns slow and -0.030 ns fast on routed
+                corner late; no later cell can take delay back, and C2's    kind but the finest stays only while both   wires (run r12)
+                root ended 0.211 ns late at the slow corner, 0.174 ns on    corners stay early or on time.
+                routed wires against the check's 0.19 ns.
+L16   minor     The tree builder drives 444 of 3,298 leaves with a 4 to     Leaf drivers go one size down in the first  135 drivers in C14; clock power 0.45 mW lower
+                16 times buffer over leaves no wider than the rest; taken   round of the routed repair, within the      on the flow's extraction, setup and hold as
+                down at the clock stage, the repair on estimates lost the   tree's slew aim and 20 ps of arrival        C13's (run r12)
+                gain and missed setup (trial C12).                          (flow/lp_eco.tcl).
+L17   minor     C10's global route left one track over Metal2's adjusted    Metal2 keeps 60% of its tracks at global    make check-route on C14: no edge over
+                capacity on three to four edges beside the cfg_wdata pins   route in release 1.2; the picture reads     capacity; runs/r12/congestion.png
+                while detailed routing ended clean, and the congestion      the layout's own settings (lp-images).
+                picture read release 1.0's adjustments for every
+                release.
 ====  ========  ==========================================================  ==========================================  ==============================================

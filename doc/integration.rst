@@ -553,7 +553,7 @@ manifest.
 Release 1.2 is a new layout of release 1.1's netlist with the same footprint, which recovers power and area from the
 clock network (run r12). Its function, ports, pins and their order, outline, supply taps and register map are those
 of release 1.1. The placement, the clock trees, the routing and the scan order are new. The changes that the chip
-sees are given in the following table; figures are from layout C2 of run r12 unless marked.
+sees are given in the following table; figures are from layout C14 of run r12, the released one, unless marked.
 
 ================================  ===========================================================================
 item                              release 1.2 against release 1.1
@@ -568,24 +568,24 @@ register map, function            unchanged (release 1.1's netlist; the final ne
 scan chains                       16 chains again: 15 of clk_core with 1,327 or 1,328 flops and the
                                   clk_cfg chain with 838, in a new order along the new placement
 netlist, GDS, SPEF                new views of the new layout
-clock insertion (register mean)   2.165 ns at the slow corner (1.917 before) and 0.948 ns at the fast one
+clock insertion (register mean)   2.156 ns at the slow corner (1.917 before) and 0.948 ns at the fast one
                                   (0.870), by the layout's clock check; each port budget of the interface
                                   specification, counted from the clock pin, is later by that much
-Liberty                           new views. clk_core to res_data 1.309 to 2.031 ns at the slow corner
-                                  (2.130 late before), 0.812 to 1.235 ns typical and 0.527 to 0.771 ns
-                                  fast; minimum clk_core period 6.096, 3.846 and 2.604 ns at the slow,
+Liberty                           new views. clk_core to res_data 1.248 to 2.180 ns at the slow corner
+                                  (2.130 late before), 0.769 to 1.321 ns typical and 0.497 to 0.798 ns
+                                  fast; minimum clk_core period 6.146, 3.911 and 2.637 ns at the slow,
                                   typical and fast corners (6.144 and 3.886 before at the first two)
 clk_cfg pin skew                  the allowance of section 3.1, 80 ps late and 215 ps early, is now a skew
                                   term of release 1.2's constraints, so the sign-off timing holds it. By
-                                  section 3.1's method on this layout the transfer slacks allow 215 ps late
-                                  (clk_core to clk_cfg hold 0.2314 ns, fast) and 395 ps early (clk_cfg to
-                                  clk_core hold 0.4126 ns, fast), less 15 ps each
-early macro clock                 0.413 to 0.676 ns ahead at the slow corner and 0.140 to 0.262 ns at the
+                                  section 3.1's method on this layout the transfer slacks allow 185 ps late
+                                  (clk_core to clk_cfg hold 0.2036 ns, fast) and 390 ps early (clk_cfg to
+                                  clk_core hold 0.4052 ns, fast), less 15 ps each
+early macro clock                 0.404 to 0.679 ns ahead at the slow corner and 0.139 to 0.264 ns at the
                                   fast one, within the bounds of section 3.3
-power, drop, taps                 277.25 mW on the virus at sign-off (299.6 before), of which 61.65 mW is
-                                  the clock network (82.39); 148.41 mW on the workload by the power ratio's
-                                  run (155.98). 13.91 mV on VDD and 14.32 mV on VSS at 1.25 times the virus,
-                                  with the most loaded tap VSS 5 at 66.5 mA
+power, drop, taps                 276.23 mW on the virus at sign-off (299.6 before), of which 61.42 mW is
+                                  the clock network (82.39); 147.96 mW on the workload by the power ratio's
+                                  run (155.98). 13.67 mV on VDD and 14.36 mV on VSS at 1.25 times the virus,
+                                  with the most loaded tap VSS 5 at 66.2 mA
 ================================  ===========================================================================
 
 The clk_cfg figures are the flow's own timer on its own extraction with release 1.0's constraints, as in section

@@ -359,14 +359,16 @@ root to the clk_core mean, as in release 1.0, and the clk_cfg pin skew that the 
 chip, 80 ps late and 215 ps early, is a term of release 1.2's mode constraints. The repair may size and buffer data
 paths only. Clock buffers keep two free sites on either side, as run r09 gave them for the drop.
 
-Hold is repaired on the estimates to 0.1 ns and on the routed wires to 30 ps, the sign-off aim of 20 ps and the 7
-ps by which the flow read hold better than sign-off in release 1.0, rounded up (review row L9). The data path is not
-downsized for power in the released layout: trial C4 made cells smaller on paths with setup slack at the clock
-stage, saved 0.07 mW on the workload and left a setup miss of 0.104 ns on routed wires. Together with hold padded
-to 50 ps before routing (trial C9) it saved 0.50 mW and met the workload aim, but its clk_cfg registers ended
-0.208 ns after the clk_core registers at the slow corner, over the clock check's 0.19 ns. The clock stage leaves the
-clk_cfg root 0.21 ns late at the slow corner in every layout of this tree, since its balance only adds delay cells
-and takes the worse corner; the next layout is to balance it with room at the slow corner.
+Hold is repaired on the estimates to 50 ps and on the routed wires to 30 ps, the sign-off aim of 20 ps and the 7
+ps by which the flow read hold better than sign-off in release 1.0, rounded up (review row L9). The data path is
+downsized for power at the clock stage on every path with setup slack over the margin. Each alone left the workload
+short (trials C4 and C5); together they saved 0.50 mW (trial C9). The clk_cfg root is balanced by release 1.2's own
+procedure (``flow/lp_setup.tcl``, review row L15), which keeps a coarse delay cell only while no corner turns late,
+so that finer cells close the rest: the routed clk_cfg registers stand +0.035 ns from the clk_core registers at
+the slow corner and -0.030 ns at the fast one, where C2's balance left +0.174 ns. In the first round of the routed
+repair each leaf clock driver goes one size down while its loads' slew stays within 0.18 ns and their arrival moves
+by at most 20 ps (``flow/lp_eco.tcl``, review row L16): 135 drivers in the released layout, C14. Global route keeps
+60% of Metal2's tracks (review row L17).
 
 Local straps go over the hot spots of the new layout's own drop map. On layout C2 the map put three spots, all far
 inside the limit, and straps over them gave a placement that missed setup by 0.42 ns (trial C3), so the layout has
@@ -378,29 +380,32 @@ none and its hot squares are listed in run r12's drop table.
 Each tree was judged at the clock stage on the placed design by ``make lp-clock-power``
 (``flow/clock_power.tcl``): the clock network's power at the typical corner on estimated wires, with each gate's
 output at the clock's activity for the virus and at its open share in release 1.1's workload run for the workload
-(``scripts/gate_shares.py``). The trials, t0 to t13 and C1 to C6, are given in run r12's record with the reason for
+(``scripts/gate_shares.py``). The trials, t0 to t13 and C1 to C15, are given in run r12's record with the reason for
 each.
 
 Tree t2 removes 2,457 buffers against release 1.0, some 19 mW on the virus and 6.3 mW on the workload at the clock
 stage. The estimate reads the sign-off figure 5 to 6% high (0.939 to 0.950 on three trees), so t2 was expected at
 about 64 mW on the virus, short of the 61.8 mW aim by some 2 mW, and came out at 63.7 mW. The macro taps with room
-and rounds (review row L7) took a further 2 mW, and layout C2 reads 65.6 mW at the clock stage, 65.2 mW on its own
+and rounds (review row L7) took a further 2 mW, and layout C2 read 65.6 mW at the clock stage, 65.2 mW on its own
 extraction and 61.65 mW at sign-off. On the workload the budget expected about 149 mW, 4.4% below release 1.1's
-156.0 mW; C2 gave 148.41 mW, 4.85% below, against the aim of 5% (148.19 mW). Six further attempts on the
-workload (C4 to C9 in run r12) are recorded; only C9 met it, and C9 fails the clock check. The registers' own power moved by less
-than 0.6 mW, so the slower clock edges cost little there.
+156.0 mW; C2 gave 148.41 mW, 4.85% below, against the aim of 5% (148.19 mW). Of the attempts on the workload that
+followed (C4 to C15 in run r12), C9's settings met it, and with the balance, the Metal2 capacity and the routed leaf
+downsizing above, layout C14 reads 64.9 mW on its own extraction, 61.42 mW at sign-off and 147.96 mW on the
+workload, 5.14% below release 1.1's. The registers' own power moved by less than 0.6 mW, so the slower clock edges
+cost little there.
 
-The buffers removed are about 35,000 um2, about 1 point of utilization. Hold repair added 365 hold buffers against
-release 1.1 (about 3,600 um2): the clock skew terms pad the transfers between the two clocks, and the routed hold
-margin of 30 ps adds some 245 on routed wires. C2 fills 67.9% of the core against 68.94% in release 1.1.
+The buffers removed are about 35,000 um2, about 1 point of utilization. Hold repair added 489 hold buffers against
+release 1.1 in C14 (365 in C2): the clock skew terms pad the transfers between the two clocks, 24 cfg outputs keep a
+hold cell for the shift strobe's stand-in (review row L8), and the routed hold margin of 30 ps adds more on routed
+wires. C14 fills 67.7% of the core against 68.94% in release 1.1.
 
-=======================================  ===========  ===========  ===============
-figure                                   release 1.1  budget       release 1.2 (C2)
-=======================================  ===========  ===========  ===============
-clock power on the virus, sign-off       82.39 mW     <= 61.8 mW   61.65 mW
-workload, power ratio run                155.98 mW    <= 148.19    148.41 mW
-clk_core tree buffers                    6,625        about 4,200  4,180
-hold buffers                             1,235        not set      1,600
-utilization                              68.94%       <= 68.5%     67.9%
-mean insertion, slow corner              1.917 ns     about 2.1    2.165 ns
-=======================================  ===========  ===========  ===============
+=======================================  ===========  ===========  ===========  ===============
+figure                                   release 1.1  budget       C2           release 1.2 (C14)
+=======================================  ===========  ===========  ===========  ===============
+clock power on the virus, sign-off       82.39 mW     <= 61.8 mW   61.65 mW     61.42 mW
+workload, power ratio run                155.98 mW    <= 148.19    148.41 mW    147.96 mW
+clk_core tree buffers                    6,625        about 4,200  4,180        4,180
+hold buffers                             1,235        not set      1,600        1,724
+utilization                              68.94%       <= 68.5%     67.9%        67.7%
+mean insertion, slow corner              1.917 ns     about 2.1    2.165 ns     2.156 ns
+=======================================  ===========  ===========  ===========  ===============
