@@ -15,93 +15,100 @@ cells of the hop controller in the west spine only (`runs/r11/eco_area.png`).
 
 ## Status
 
-Release 1.2 (run r12) passes the sign-off command's record and release runs; of its own targets, the workload
-saving (4.85% against 5%) and the drop's hot-spot rule (13 squares listed) are not met, and both are listed below.
-Releases 1.0 and 1.1 stay signed off, and their final DEFs rebuild to the committed sums. `.ci/run` (`make ci`)
-from a clean clone of commit 0515390, with an empty build folder and an empty HOME, passed all 28 of its steps in 40
-minutes at 8 threads, release 1.2's layout and frozen check among them. The full `make signoff` of
-all three releases from a clean checkout, and release 1.1's own from a clean checkout, have not been run to the end.
-The figures below come from the commits named with them.
+Release 1.2 (run r12) is layout C14, commit 3736e2d. It passes the sign-off command's record run, and its release
+run (`--release`, started on commit c5d66a2) printed SIGNOFF PASS with nothing open and the record holding
+18 of 18 figures. It meets its clock power goal (61.42 mW against 61.8 mW), the workload saving (5.14% against 5%),
+the timing aims and the utilization bound; the drop's hot-spot rule is met only by listing squares, and review row L8
+is fixed only in part, both listed below. Its first released layout, C2 (commit 9f41eda), missed the workload saving
+and is kept in the records. Releases 1.0 and 1.1 stay signed off, and their final DEFs rebuild to the committed sums.
+`make signoff` of release 1.0 ran in full from a clean clone of commit 9f41eda into an empty build folder and
+passed (`SIGNOFF PASS tfe: 31 passed`, own checks 0 failed). Release 1.1's own run from that clone was started twice
+and stopped both times to leave memory to release 1.2's sign-off runs, so release 1.1's full `make signoff` from a
+clean checkout is still open. `.ci/run` (`make ci`) from a clean clone of commit 6aa67b5, with an empty build
+folder and an empty HOME, passed all 28 of its steps in 39 minutes at 8 threads and rebuilt the three final DEFs
+to 5311168f, 5d35b675 and 7d5c2e3e. The figures below come from the commits named with them.
 
 ## Release 1.2
 
 Release 1.2 is a new layout of release 1.1's netlist with the footprint of release 1.0, made to recover power and
 area from the clock network (run r12, `runs/r12_clock_tree.rst`; plan and budget in section 10 of `doc/plan.rst`,
-review rows L1 to L14 in section 5 of `doc/design_review.rst`). Function, ports, pins and their order, outline,
+review rows L1 to L17 in section 5 of `doc/design_review.rst`). Function, ports, pins and their order, outline,
 supply taps and register map are release 1.1's. `make lp-finish` lays out `build/tfe-eco/synth.v` in
-`build/tfe-lp` through release 1.0's stage files with `flow/lp_settings.tcl` and its own clock stage
-(`flow/lp_clock.tcl`): clock leaves filled towards the kit's fanout limit of 8 within 150 um, register clock slew
-up to 0.18 ns at the slow corner, and macro clock taps that refuse a full net and are measured again until they
-stand 0.3 to 0.9 ns ahead. Its final DEF (MD5 370e2b64) came out the same in five builds, the last from a clean clone. Nothing that a stage of
-release 1.0 or 1.1 reads changed: `make release-defs` rebuilds their final DEFs as 5311168f and 5d35b675 and fails
-on any other sum, and is seen to fail on a changed DEF (`make release-defs-fault`).
+`build/tfe-lp` through release 1.0's stage files with `flow/lp_settings.tcl`, its own procedures
+(`flow/lp_setup.tcl`), its own clock stage (`flow/lp_clock.tcl`) and its own edits in the routed repair
+(`flow/lp_eco.tcl`): clock leaves filled towards the kit's fanout limit of 8 within 150 um, register clock slew up
+to 0.18 ns at the slow corner, macro clock taps that refuse a full net and are measured again until they stand 0.3
+to 0.9 ns ahead, a clk_cfg balance that never makes a corner late with a coarse cell, hold padded to 50 ps before
+routing, power recovery on the data path, 60% of Metal2's tracks at global route, and leaf clock drivers one size
+smaller on the routed wires where slew and arrival allow. Its final DEF (MD5 7d5c2e3e) came out the same in four
+builds, one of them at 4 threads. Nothing that a stage of release 1.0 or 1.1 reads changed: `make release-defs`
+rebuilds their final DEFs as 5311168f and 5d35b675 and fails on any other sum, and is seen to fail on a changed DEF
+(`make release-defs-fault`).
 
-`signoff run signoff/tfe_lp.toml --record` on the layout (commit f2bb062 holds its record) printed
+`signoff run signoff/tfe_lp.toml --record` on the layout (commit c5d66a2 holds its record) printed
 
     SIGNOFF PASS tfe-lp: 31 passed; not applicable: rebuilt, levels, record
 
-with the goal of at most 61.8 mW of clock network power met at 61.65 mW and the `[frozen]` check holding release
+with the goal of at most 61.8 mW of clock network power met at 61.42 mW and the `[frozen]` check holding release
 1.0's pins, pin order and outline (`runs/r12/signoff_record.txt`). Then `signoff run
-signoff/tfe_lp.toml --release`, started on commit f2bb062 in the same build, printed
+signoff/tfe_lp.toml --release`, started on commit c5d66a2 in the same build, printed
 
     SIGNOFF PASS tfe-lp: 32 passed; not applicable: rebuilt, levels
 
 with nothing open and the record holding 18 of 18 figures (`runs/r12/signoff_release.txt`). Release 1.2 is that
-layout; later commits change only records, documents and options that the layout does not use. Its own checks
-(`make lp-own-checks`) all passed but the workload saving, the listed miss below.
+layout; later commits change only records, documents and the congestion picture's settings. Its own checks (`make
+lp-own-checks`) all passed in 34 minutes at 8 threads, the workload saving of 5.14% among them.
 
 ![release 1.2 clock tree](runs/r12/clock_tree.png)
 
-The picture is release 1.2's clk_core tree, in the style of run r09's (`make images` on the layout;
-`runs/r12/layout.png` and `runs/r12/congestion.png` give the layout by region and the global-route congestion).
+The picture is release 1.2's clk_core tree, in the style of run r09's (`make lp-images`; `runs/r12/layout.png` and
+`runs/r12/congestion.png` give the layout by region and the global-route congestion with release 1.2's layer
+adjustments). Layout C2's pictures and records are in `runs/r12/layout_c2`.
 
 The three releases side by side (sign-off figures unless marked; release 1.0 from run r10 and r09, release 1.1 from
-run r11 and this session's measure of its layout, release 1.2 from run r12):
+run r11 and the measure of its layout in run r12, release 1.2 from run r12, layout C14):
 
 | figure | release 1.0 | release 1.1 | release 1.2 |
 |---|---|---|---|
-| setup, slow corner, max RC (aim +50 ps) | +0.114 ns | +0.113 ns | +0.149 ns |
-| setup, typical and fast corners | +1.14, +1.71 ns | +1.140, +1.713 ns | +1.303, +1.847 ns |
-| hold, fast corner, min RC (aim +20 ps) | +0.053 ns | +0.053 ns | +0.070 ns (shift), +0.071 ns (func, bist) |
-| clock network power on the virus (clock_power_mw) | 82.4 mW (r09) | 82.39 mW | 61.65 mW (goal at most 61.8) |
-| power on the virus | 299.8 mW | 299.6 mW | 277.25 mW |
-| workload power, power ratio run | 0.156 W | 155.98 mW | 148.41 mW, 4.85% below release 1.1 (aim 5%) |
+| setup, slow corner, max RC (aim +50 ps) | +0.114 ns | +0.113 ns | +0.105 ns |
+| setup, typical and fast corners | +1.14, +1.71 ns | +1.140, +1.713 ns | +1.232, +1.826 ns |
+| hold, fast corner, min RC (aim +20 ps) | +0.053 ns | +0.053 ns | +0.066 ns in every mode |
+| clock network power on the virus (clock_power_mw) | 82.4 mW (r09) | 82.39 mW | 61.42 mW (goal at most 61.8) |
+| power on the virus | 299.8 mW | 299.6 mW | 276.23 mW |
+| workload power, power ratio run | 0.156 W | 155.98 mW | 147.96 mW, 5.14% below release 1.1 (aim 5%) |
 | clk_core tree buffers ahead of and behind the gates | 1,487 and 5,159 (r09) | 1,467 and 5,158 (own measure) | 1,217 and 2,963 |
-| hold buffers | not counted | 1,235 | 1,600 |
-| mean clk_core insertion, slow and fast | 1.909, 0.868 ns | 1.917, 0.870 ns (own measure) | 2.165, 0.950 ns |
-| clock skew (the command's) | 0.46 ns | 0.46 ns | 0.36 ns |
-| clk_cfg pin skew allowed, late and early (datasheet method) | 80, 215 ps | 80, 215 ps | 215, 395 ps; 80 and 215 ps timed in the constraints |
-| utilization after tree and repair | 68.89% | 68.94% | 67.94% (bound 68.5%) |
-| drop at 1.25 times the virus, VDD and VSS | 13.70, 14.96 mV | 13.70, 14.96 mV | 13.91, 14.32 mV |
-| hot squares over 1 mV above their row's median | 7, two of them in named spots | as release 1.0 | 13, listed (no local straps) |
-| placed cells without fill | 141,589 | 142,031 | 138,479 |
+| hold buffers | not counted | 1,235 | 1,724 |
+| mean clk_core insertion, slow and fast | 1.909, 0.868 ns | 1.917, 0.870 ns (own measure) | 2.148, 0.945 ns |
+| clock skew (the command's) | 0.46 ns | 0.46 ns | 0.34 ns |
+| clk_cfg pin skew allowed, late and early (datasheet method) | 80, 215 ps | 80, 215 ps | 185, 390 ps; 80 and 215 ps timed in the constraints |
+| utilization after tree and repair | 68.89% | 68.94% | 67.75% (bound 68.5%) |
+| drop at 1.25 times the virus, VDD and VSS | 13.70, 14.96 mV | 13.70, 14.96 mV | 13.67, 14.36 mV |
+| hot squares over 1 mV above their row's median | 7, two of them in named spots | as release 1.0 | 12, listed (no local straps) |
+| placed cells without fill | 141,589 | 142,031 | 138,320 |
 | cells after synthesis | 110,856 | 110,683 | 110,683 (release 1.1's netlist) |
 
 What is open in release 1.2:
 
-- The workload power is 4.85% below release 1.1's, against an aim of 5%: 0.23 mW over the bound. `make
-  lp-workload-saving` fails on it and stays in as a listed miss. Six attempts on its causes (trials C4 to C9 of run
-  r12: power recovery on the data path, less hold padding, a looser skew bound, wider spacing on the always-running
-  trunk, and two combinations) are recorded. Only C9, recovery with less hold padding, reached 5.17%, but its
-  clk_cfg register mean stands 0.208 ns after clk_core's against the clock check's 0.19 ns, and its clock power
-  would sit at the goal; it was found while C2's sign-off ran and is left to the next layout.
-- The drop's hot-spot rule is not met: 13 squares stand 1.00 to 1.88 mV over their row's median, listed in
-  `runs/r12/ir_table.rst`, all with at least 9.6 mV of the 24 mV limit left. Local straps over the three spots that they
-  form (trial C3) cleared two of them and left 8 squares, but gave a placement that missed setup by 0.42 ns, so the
-  layout has none (maps before and after in `runs/r12` and `runs/r12/trial_c3`).
-- The flow constraint meant to take the clk_cfg skew term back from the shift-mode stand-in for the AXI outputs has
-  the wrong sign (review row L8): 40 cfg outputs are driven by a hold cell, against one in release 1.1. Sign-off
-  holds their port budgets; the sign is to be turned in the next layout.
-- Release 1.2 holds 365 more hold buffers than release 1.1, and its mean insertion is 0.25 ns longer at the slow
-  corner; the port budgets, counted from the clock pin, move with it (integration datasheet, section 13).
-- `make signoff` of all three releases from a clean checkout was not run, and release 1.1's full `make signoff` from
-  a clean checkout is still open. A clean clone of release 1.1's last commit (790246f), with an empty build folder,
-  rebuilt release 1.0's final DEF to 5311168f and passed 27 of release 1.0's sign-off checks with none failed; it was
-  then stopped, since it and release 1.2's record run together had run the machine out of memory, which killed the
-  record run (run r12). An earlier attempt ended with the machine it ran on. `make signoff` runs the releases in turn
-  by default since then. Its run time per target is not measured; release 1.2's sign-off run took 87 minutes at 6
-  jobs beside other work, and its own checks (`make lp-own-checks`) 10 minutes with the power ratio's runs already
-  made (about 20 minutes more without).
+- The drop's hot-spot rule is met only by listing: 12 squares stand 1.04 to 1.62 mV over their row's median, listed in `runs/r12/ir_table.rst`, all with at
+  least 9.6 mV of the 24 mV limit left. Local straps over the hot spots of layout C2 (trial
+  C3) cleared two of three and gave a placement that missed setup by 0.42 ns, so the layout has none.
+- Review row L8 is fixed only in part. The flow constraint that takes the clk_cfg skew term back from the
+  shift-mode stand-in for the AXI outputs now has the right sign, but the common file's stand-in of 0.0 ns on the
+  same clock stays beside it (with -add_delay the timer keeps both and checks the worse), so the check still carries
+  the 0.265 ns uncertainty; 24 cfg outputs are driven by a hold cell, against 40 in C2 and one in release 1.1. Trial
+  C15 took the common stand-in away first and left 24 padded again, for the stand-in's own check of registers that
+  clk_cfg clocks about 0.1 ns before the clk_core mean; it overflowed one tile edge and was not released. Sign-off
+  holds the outputs' port budgets.
+- Release 1.2 holds 489 more hold buffers than release 1.1 (1,724 against 1,235), and its mean insertion is 0.23 ns
+  longer at the slow corner; the port budgets, counted from the clock pin, move with it (integration datasheet,
+  section 13).
+- The workload saving stands 0.22 mW inside its bound, and the clock power 0.38 mW under its goal. Trials of the
+  same settings on different routes moved both by up to 0.2 mW (C10, C13 and C14 of run r12), so a new layout of
+  this block can cross either.
+- Release 1.1's full `make signoff` from a clean checkout is still open (see Status). Run times on this machine (15
+  cores, 47 GB, at 8 threads): the three layouts from an empty build folder 10.5 minutes; release 1.0's `make
+  signoff-tfe` 104 minutes (its sign-off run 73 minutes at 8 jobs, its own checks 30); release 1.2's record run 71
+  minutes at 6 jobs beside other work, its release run 41 minutes at 6 jobs beside its own checks, its own checks 34 minutes.
 - Trials t0 to t13 and C1 ran on an earlier machine whose build folder was lost; their figures are those written
   down at the time, without logs (run r12).
 
@@ -264,6 +271,7 @@ elsewhere.
                           # run and its own checks (signoff-tfe and signoff-eco likewise for 1.0 and 1.1)
     make lp-finish        # release 1.2: release 1.1's netlist laid out anew in build/tfe-lp
     make lp-own-checks    # the own checks on release 1.2's layout, after its sign-off run
+    make lp-images        # release 1.2's pictures, its congestion map with its own layer adjustments
     make release-defs     # releases 1.0 and 1.1 rebuilt to their committed final DEF sums
     make lp-clock-power   # clock network power of a release 1.2 stage, by tree part, on both activities
     make clock-measure    # clock network figures of a routed layout (MEASURE_BUILD, release 1.1's by default)
@@ -292,7 +300,8 @@ SIGNOFF_SIDE=1 they run side by side. The own checks add the virus-to-workload p
 IR maps with their fault run, and for release 1.2 the LEF comparison with release 1.0's, the clock network figures
 and the workload saving against release 1.1. The power ratio's gate-level build and runs take about twenty minutes
 a release, so CI leaves them out, and the full sign-off runs and own checks are left to `make signoff`. On this
-machine (15 cores, 47 GB) release 1.2's full sign-off run took 87 minutes at 6 jobs beside layout trials, and a full
-run uses up to about 30 GB: two side by side with other work ran out of memory in run r12, so `make signoff` runs
-them in turn unless told. `make images` draws the layout, the global-route congestion map
+machine (15 cores, 47 GB) release 1.0's `make signoff-tfe` took 104 minutes at 8 threads and release 1.2's record
+run 71 minutes at 6 jobs, and a full run uses up to about 30 GB: two side by side with other work ran out of memory
+in run r12, so `make signoff` runs them in turn unless told. The stage stamps hold the thread count, so a target
+that builds a layout, given another THREADS, lays it out again. `make images` draws the layout, the global-route congestion map
 and the clk_core tree.
