@@ -102,9 +102,9 @@ What is open in release 1.2:
 - Release 1.2 holds 489 more hold buffers than release 1.1 (1,724 against 1,235), and its mean insertion is 0.23 ns
   longer at the slow corner; the port budgets, counted from the clock pin, move with it (integration datasheet,
   section 13).
-- The workload saving stands 0.22 mW inside its bound, and the clock power 0.38 mW under its goal. Trials of the
-  same settings on different routes moved both by up to 0.2 mW (C10, C13 and C14 of run r12), so a new layout of
-  this block can cross either.
+- The workload saving stands 0.22 mW inside its bound, and the clock power 0.38 mW under its goal. On the same
+  tree, changes of repair and routing alone moved the clock power by up to 0.23 mW on the flow's extraction (trials
+  C4, C9, C10 and C13 against C2 in run r12), so a new layout of this block can cross either.
 - Release 1.1's full `make signoff` from a clean checkout is still open (see Status). Run times on this machine (15
   cores, 47 GB, at 8 threads): the three layouts from an empty build folder 10.5 minutes; release 1.0's `make
   signoff-tfe` 104 minutes (its sign-off run 73 minutes at 8 jobs, its own checks 30); release 1.2's record run 71
