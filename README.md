@@ -22,7 +22,7 @@ the timing aims and the utilization bound; the drop's hot-spot rule is met only 
 is fixed only in part, both listed below. Its first released layout, C2 (commit 9f41eda), missed the workload saving
 and is kept in the records. Releases 1.0 and 1.1 stay signed off, and their final DEFs rebuild to the committed sums.
 `make signoff` of release 1.0 ran in full from a clean clone of commit 9f41eda into an empty build folder and
-passed (`SIGNOFF PASS tfe: 31 passed`, own checks 0 failed). Release 1.1's own run from that clone was started twice
+passed (`SIGNOFF PASS tfe: 31 passed`, own checks 0 failed; `runs/r12/make_signoff_release_1_0.txt`). Release 1.1's own run from that clone was started twice
 and stopped both times to leave memory to release 1.2's sign-off runs, so release 1.1's full `make signoff` from a
 clean checkout is still open. `.ci/run` (`make ci`) from a clean clone of commit 6aa67b5, with an empty build
 folder and an empty HOME, passed all 28 of its steps in 39 minutes at 8 threads and rebuilt the three final DEFs
