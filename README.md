@@ -22,9 +22,11 @@ the timing aims and the utilization bound; the drop's hot-spot rule is met only 
 is fixed only in part, both listed below. Its first released layout, C2 (commit 9f41eda), missed the workload saving
 and is kept in the records. Releases 1.0 and 1.1 stay signed off, and their final DEFs rebuild to the committed sums.
 `make signoff` of release 1.0 ran in full from a clean clone of commit 9f41eda into an empty build folder and
-passed (`SIGNOFF PASS tfe: 31 passed`, own checks 0 failed; `runs/r12/make_signoff_release_1_0.txt`). Release 1.1's own run from that clone was started twice
-and stopped both times to leave memory to release 1.2's sign-off runs, so release 1.1's full `make signoff` from a
-clean checkout is still open. `.ci/run` (`make ci`) from a clean clone of commit 6aa67b5, with an empty build
+passed (`SIGNOFF PASS tfe: 31 passed`, own checks 0 failed; `runs/r12/make_signoff_release_1_0.txt`). Release 1.1's
+part was stopped twice to leave memory to release 1.2's sign-off runs, and then ran alone from the same clone as
+`make signoff-eco`: `SIGNOFF PASS tfe-eco: 32 passed`, record 18 of 18, ECO own checks 0 failed (100 minutes). Releases
+1.0 and 1.1 have thus passed their full sign-off and own checks from a clean checkout; release 1.2's runs were made
+in the working build, and its layout rebuilt to the same final DEF in a clean clone. `.ci/run` (`make ci`) from a clean clone of commit 6aa67b5, with an empty build
 folder and an empty HOME, passed all 28 of its steps in 39 minutes at 8 threads and rebuilt the three final DEFs
 to 5311168f, 5d35b675 and 7d5c2e3e. The figures below come from the commits named with them.
 
@@ -105,9 +107,9 @@ What is open in release 1.2:
 - The workload saving stands 0.22 mW inside its bound, and the clock power 0.38 mW under its goal. On the same
   tree, changes of repair and routing alone moved the clock power by up to 0.23 mW on the flow's extraction (trials
   C4, C9, C10 and C13 against C2 in run r12), so a new layout of this block can cross either.
-- Release 1.1's full `make signoff` from a clean checkout is still open (see Status). Run times on this machine (15
-  cores, 47 GB, at 8 threads): the three layouts from an empty build folder 10.5 minutes; release 1.0's `make
-  signoff-tfe` 104 minutes (its sign-off run 73 minutes at 8 jobs, its own checks 30); release 1.2's record run 71
+- Run times on this machine (15 cores, 47 GB, at 8 threads): the three layouts from an empty build folder 10.5 minutes; release 1.0's `make
+  signoff-tfe` 104 minutes (its sign-off run 73 minutes at 8 jobs, its own checks 30), release 1.1's `make
+  signoff-eco` 100 minutes at 6 jobs (its sign-off run 73, its own checks 27); release 1.2's record run 71
   minutes at 6 jobs beside other work, its release run 41 minutes at 6 jobs beside its own checks, its own checks 34 minutes.
 - Trials t0 to t13 and C1 ran on an earlier machine whose build folder was lost; their figures are those written
   down at the time, without logs (run r12).
