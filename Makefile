@@ -230,39 +230,23 @@ check-floorplan: $(BUILD)/place.def
 # lp.mk). `make signoff` builds the three layouts one after the other,
 # since releases 1.1 and 1.2 start from release 1.0's, with release 1.0's
 # views, which release 1.2's footprint check reads. The three sign-off
-# runs with their own checks then follow one after the other, each with a
-# log of its own in the build folder. A full sign-off run uses up to
-# about 30 GB, so they run side by side only with SIGNOFF_SIDE=1, on a
-# machine with the memory for three, each with SIGNOFF_SIDE_JOBS jobs.
-# All run to the end, and any failure fails the target.
-# SIGNOFF_OPTIONS=--record renews runs/signoff.csv after a change that
-# moves the main figures.
+# runs with their own checks then follow, each with a log of its own in
+# the build folder (scripts/signoff_all.sh). A full sign-off run uses up
+# to about 30 GB at 6 jobs, so by default they run one after another;
+# SIGNOFF_SIDE=N runs up to N at once, each with SIGNOFF_SIDE_JOBS jobs,
+# and starts the next release as soon as one ends. Release 1.2 comes
+# first, as the longest. All run to the end, and any failure fails the
+# target. SIGNOFF_OPTIONS=--record renews runs/signoff.csv after a change
+# that moves the main figures.
 SIGNOFF_OPTIONS   ?=
 SIGNOFF_JOBS      ?= $(THREADS)
-SIGNOFF_SIDE      ?= 0
-SIGNOFF_SIDE_JOBS ?= 5
-SIGNOFF_RELEASES   = tfe eco lp
+SIGNOFF_SIDE      ?= 1
+SIGNOFF_SIDE_JOBS ?= 4
+SIGNOFF_RELEASES   = lp tfe eco
 
 signoff:
 	@$(MAKE) --no-print-directory finish $(VIEWS)/tfe_top.gds eco-finish lp-finish
-	@status=0; pids=""; for release in $(SIGNOFF_RELEASES); do \
-	    echo "signoff-$$release: started $$(date -u +%H:%M:%S), log build/signoff-$$release.log"; \
-	    if [ "$(SIGNOFF_SIDE)" = 1 ]; then \
-	        $(MAKE) --no-print-directory signoff-$$release SIGNOFF_JOBS=$(SIGNOFF_SIDE_JOBS) \
-	            > build/signoff-$$release.log 2>&1 & pids="$$pids $$!"; \
-	    else \
-	        $(MAKE) --no-print-directory signoff-$$release > build/signoff-$$release.log 2>&1; \
-	        echo $$? > build/signoff-$$release.status; \
-	    fi; \
-	done; \
-	set -- $(SIGNOFF_RELEASES); for pid in $$pids; do wait $$pid; echo $$? > build/signoff-$$1.status; shift; done; \
-	for release in $(SIGNOFF_RELEASES); do \
-	    if [ "$$(cat build/signoff-$$release.status)" = 0 ]; then result=passed; else result=failed; status=1; fi; \
-	    echo "==== signoff-$$release: $$result, log ended $$(date -u -r build/signoff-$$release.log +%H:%M:%S)"; \
-	    grep -E "^(SIGNOFF |FAIL |own check failed|release 1.2 own checks|ECO own checks|own checks: )" \
-	        build/signoff-$$release.log; \
-	done; \
-	exit $$status
+	@scripts/signoff_all.sh $(SIGNOFF_SIDE) $(SIGNOFF_SIDE_JOBS) $(SIGNOFF_RELEASES)
 
 signoff-tfe: $(BUILD)/final.gds $(BUILD)/final.v
 	@status=0; \

@@ -124,13 +124,18 @@ eco-timing: eco-finish
 eco-check-route: $(ECO_BUILD)/final.odb
 	@FLOW_CHECK_CONGESTION="$(ECO_CONGESTION)" FLOW_CHECK_ROUTER="$(ECO_ROUTER)" $(ECO_MAKE) check-route
 
+# Release 1.2's workload check runs release 1.1's power ratio too; the
+# lock keeps it from running in the ECO's folder while an own check of
+# the ECO does, when `make signoff` runs releases side by side.
+ECO_OWN_LOCK = $(ECO_BUILD)/own-checks.lock
+
 eco-own-checks: eco-views
 	@failed=0; \
 	for check in eco-frozen-file eco-check-route; do \
 	    $(MAKE) --no-print-directory $$check || { echo "own check failed on the ECO: $$check"; failed=$$((failed + 1)); }; \
 	done; \
 	for check in $(ECO_OWN_CHECKS); do \
-	    $(ECO_MAKE) $$check POWER_BENCH="$(ECO_BENCH)" IR_PLACE_DEF=$(BUILD)/place.def \
+	    flock $(ECO_OWN_LOCK) $(ECO_MAKE) $$check POWER_BENCH="$(ECO_BENCH)" IR_PLACE_DEF=$(BUILD)/place.def \
 	        || { echo "own check failed on the ECO: $$check"; failed=$$((failed + 1)); }; \
 	done; \
 	echo "ECO own checks: $$failed failed"; \

@@ -215,7 +215,7 @@ lp-own-checks: lp-views
 LP_SAVING ?= 0.05
 
 lp-workload-saving:
-	@$(ECO_MAKE) power-ratio POWER_BENCH="$(ECO_BENCH)"
+	@flock $(ECO_OWN_LOCK) $(ECO_MAKE) power-ratio POWER_BENCH="$(ECO_BENCH)"
 	@$(LP_MAKE) power-ratio POWER_BENCH="$(LP_BENCH)"
 	@$(PYTHON_EXE) scripts/workload_saving.py --before $(ECO_BUILD)/power --after $(LP_BUILD)/power --saving $(LP_SAVING)
 

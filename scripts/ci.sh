@@ -38,6 +38,25 @@ signoff_step() {
 
 mkdir -p build
 
+# ---------------- Room to build
+# A run from an empty build folder writes about 16 GB (commit 6aa67b5's
+# clean-clone run: 16 GB when it ended). With less than CI_DISK_GB free in
+# the build folder's file system the later steps would fail part way, so
+# the run stops here, failed, with no other step run.
+CI_DISK_GB=${CI_DISK_GB:-24}
+free_gb=$(df --output=avail -B1G build/. 2>/dev/null | tail -n 1 | tr -d ' ')
+if ! [[ "$free_gb" =~ ^[0-9]+$ ]]; then
+    echo "==== disk-space: FAIL, the free space of build/ could not be read"
+    echo "ci: 0 passed, 1 failed (no other step run)"
+    exit 1
+fi
+if [ "$free_gb" -lt "$CI_DISK_GB" ]; then
+    echo "==== disk-space: FAIL, $free_gb GB free under build/, $CI_DISK_GB GB needed"
+    echo "ci: 0 passed, 1 failed (no other step run)"
+    exit 1
+fi
+echo "==== disk-space: $free_gb GB free under build/ (at least $CI_DISK_GB GB needed)"
+
 # ---------------- Function
 step sign-off-function signoff_step build/ci_function.log \
     run signoff/tfe.toml --only lock,design,bench,mutants,coverage -j "$THREADS" --out build/signoff-ci

@@ -298,12 +298,15 @@ release 1.0's final layout: equivalence, scan shift with its cut-chain fault, ga
 figures, and the hand-off views with their check. `make signoff` builds the three layouts and then runs the full
 sign-off command and all own checks of release 1.0 (`make signoff-tfe`, `make own-checks`), release 1.1 (`make
 signoff-eco`) and release 1.2 (`make signoff-lp`), one after the other, each with a log in `build/`; with
-SIGNOFF_SIDE=1 they run side by side. The own checks add the virus-to-workload power ratio on the final netlist, the
+SIGNOFF_SIDE=N up to N run at once, each with SIGNOFF_SIDE_JOBS jobs (default 4), and the next starts when one
+ends. The own checks add the virus-to-workload power ratio on the final netlist, the
 IR maps with their fault run, and for release 1.2 the LEF comparison with release 1.0's, the clock network figures
 and the workload saving against release 1.1. The power ratio's gate-level build and runs take about twenty minutes
 a release, so CI leaves them out, and the full sign-off runs and own checks are left to `make signoff`. On this
 machine (15 cores, 47 GB) release 1.0's `make signoff-tfe` took 104 minutes at 8 threads and release 1.2's record
 run 71 minutes at 6 jobs, and a full run uses up to about 30 GB: two side by side with other work ran out of memory
-in run r12, so `make signoff` runs them in turn unless told. The stage stamps hold the thread count, so a target
+in run r12, so `make signoff` runs them in turn unless told. CI stops at its first step, failed, when the build
+folder's file system has less than 24 GB free (CI_DISK_GB): a run from an empty build folder writes about 16 GB, and
+a run that had 14 GB ran out of room at release 1.2's frozen check. The stage stamps hold the thread count, so a target
 that builds a layout, given another THREADS, lays it out again. `make images` draws the layout, the global-route congestion map
 and the clk_core tree.
