@@ -232,9 +232,12 @@ check-floorplan: $(BUILD)/place.def
 # views, which release 1.2's footprint check reads. The three sign-off
 # runs with their own checks then follow, each with a log of its own in
 # the build folder (scripts/signoff_all.sh). A full sign-off run uses up
-# to about 30 GB at 6 jobs, so by default they run one after another;
-# SIGNOFF_SIDE=N runs up to N at once, each with SIGNOFF_SIDE_JOBS jobs,
-# and starts the next release as soon as one ends. Release 1.2 comes
+# to about 30 GB at 6 jobs, 12 GB of it in the command's own process
+# whatever the job count, so by default they run one after another; two
+# side by side at 4 jobs each left 1.8 GB free 20 minutes in on this
+# machine (47 GB). SIGNOFF_SIDE=N runs up to N at once, each with
+# SIGNOFF_SIDE_JOBS jobs, and starts the next release as soon as one
+# ends, for a machine with the memory. Release 1.2 comes
 # first, as the longest. All run to the end, and any failure fails the
 # target. SIGNOFF_OPTIONS=--record renews runs/signoff.csv after a change
 # that moves the main figures.

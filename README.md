@@ -21,14 +21,20 @@ run (`--release`, started on commit c5d66a2) printed SIGNOFF PASS with nothing o
 the timing aims and the utilization bound; the drop's hot-spot rule is met only by listing squares, and review row L8
 is fixed only in part, both listed below. Its first released layout, C2 (commit 9f41eda), missed the workload saving
 and is kept in the records. Releases 1.0 and 1.1 stay signed off, and their final DEFs rebuild to the committed sums.
-`make signoff` of release 1.0 ran in full from a clean clone of commit 9f41eda into an empty build folder and
-passed (`SIGNOFF PASS tfe: 31 passed`, own checks 0 failed; `runs/r12/make_signoff_release_1_0.txt`). Release 1.1's
-part was stopped twice to leave memory to release 1.2's sign-off runs, and then ran alone from the same clone as
-`make signoff-eco`: `SIGNOFF PASS tfe-eco: 32 passed`, record 18 of 18, ECO own checks 0 failed (100 minutes). Releases
-1.0 and 1.1 have thus passed their full sign-off and own checks from a clean checkout; release 1.2's runs were made
-in the working build, and its layout rebuilt to the same final DEF in a clean clone. `.ci/run` (`make ci`) from a clean clone of commit 6aa67b5, with an empty build
+All three releases then passed their full sign-off and own checks from one clean clone of commit bea1a2b into an
+empty build folder: `make signoff` built the three layouts to 5311168f, 5d35b675 and 7d5c2e3e in 8 minutes, and its
+release 1.2 part printed `SIGNOFF PASS tfe-lp: 32 passed` (record 18 of 18, clock power 61.42 mW) with all release
+1.2 own checks passed (`runs/r12/make_signoff_clean_release_1_2.txt`). Its side-by-side start (SIGNOFF_SIDE=2) ran
+the machine down to 1.8 GB free in 20 minutes, so release 1.0's part was stopped and the same script then ran
+releases 1.0 and 1.1 in that clone one after another, each starting as the previous sign-off run ended: `SIGNOFF
+PASS tfe: 31 passed`, own checks 0 failed, and `SIGNOFF PASS tfe-eco: 32 passed`, record 18 of 18, ECO own checks
+0 failed (`runs/r12/make_signoff_clean_release_1_0.txt` and `..._1_1.txt`; run r12, section 10).
+`.ci/run` (`make ci`) from a clean clone of commit 6aa67b5, with an empty build
 folder and an empty HOME, passed all 28 of its steps in 39 minutes at 8 threads and rebuilt the three final DEFs
-to 5311168f, 5d35b675 and 7d5c2e3e. The figures below come from the commits named with them.
+to 5311168f, 5d35b675 and 7d5c2e3e. The figures below come from the commits named with them. The sign-off
+command's corrected 'closing' help asks for a block's Liberty view of each corner from a session of its own and from
+constraints without port drivers; `make views` does both, and the clean run's fast view of release 1.2 gives
+clk_core to res_data 0.798 ns against the slow view's 2.180 (run r12, section 10).
 
 ## Release 1.2
 
@@ -107,10 +113,15 @@ What is open in release 1.2:
 - The workload saving stands 0.22 mW inside its bound, and the clock power 0.38 mW under its goal. On the same
   tree, changes of repair and routing alone moved the clock power by up to 0.23 mW on the flow's extraction (trials
   C4, C9, C10 and C13 against C2 in run r12), so a new layout of this block can cross either.
-- Run times on this machine (15 cores, 47 GB, at 8 threads): the three layouts from an empty build folder 10.5 minutes; release 1.0's `make
-  signoff-tfe` 104 minutes (its sign-off run 73 minutes at 8 jobs, its own checks 30), release 1.1's `make
-  signoff-eco` 100 minutes at 6 jobs (its sign-off run 73, its own checks 27); release 1.2's record run 71
-  minutes at 6 jobs beside other work, its release run 41 minutes at 6 jobs beside its own checks, its own checks 34 minutes.
+- Run times on this machine (15 cores, 47 GB, at 8 threads), from the clean clone of commit bea1a2b: the three
+  layouts from an empty build folder 8 minutes; release 1.2's `make signoff-lp` 143 minutes at 4 jobs (its sign-off
+  run 86 minutes, beside release 1.0's part for 20 minutes and its sign-off run from the 86th, then its own checks
+  57 minutes beside release 1.0's sign-off run); release 1.0's `make signoff-tfe` 111 minutes at 6 jobs (sign-off run
+  76 minutes beside release 1.2's own checks, own checks 35 beside release 1.1's sign-off run); release 1.1's `make
+  signoff-eco` 98 minutes at 6 jobs (sign-off run 91 minutes). The whole `make signoff` thus took from 07:56 to
+  12:24 UTC with two releases overlapping at a time. Earlier, alone: release 1.0's `make signoff-tfe` 104 minutes,
+  release 1.1's 100, release 1.2's record run 71 minutes at 6 jobs. Run one after another from the start, `make
+  signoff` would take about five and a half hours.
 - Trials t0 to t13 and C1 ran on an earlier machine whose build folder was lost; their figures are those written
   down at the time, without logs (run r12).
 
