@@ -29,9 +29,10 @@ the machine down to 1.8 GB free in 20 minutes, so release 1.0's part was stopped
 releases 1.0 and 1.1 in that clone one after another, each starting as the previous sign-off run ended: `SIGNOFF
 PASS tfe: 31 passed`, own checks 0 failed, and `SIGNOFF PASS tfe-eco: 32 passed`, record 18 of 18, ECO own checks
 0 failed (`runs/r12/make_signoff_clean_release_1_0.txt` and `..._1_1.txt`; run r12, section 10).
-`.ci/run` (`make ci`) from a clean clone of commit 6aa67b5, with an empty build
-folder and an empty HOME, passed all 28 of its steps in 39 minutes at 8 threads and rebuilt the three final DEFs
-to 5311168f, 5d35b675 and 7d5c2e3e. The figures below come from the commits named with them. The sign-off
+`.ci/run` (`make ci`) from a clean clone of commit 921c12c, with an empty build
+folder, an empty HOME and an environment cleared to PATH, PDK_ROOT, PYTHON_EXE, FLOW_HOME and CI, found 63 GB free,
+passed all 28 of its steps in 42 minutes at 8 threads and rebuilt the three final DEFs to 5311168f, 5d35b675 and
+7d5c2e3e. The figures below come from the commits named with them. The sign-off
 command's corrected 'closing' help asks for a block's Liberty view of each corner from a session of its own and from
 constraints without port drivers; `make views` does both, and the clean run's fast view of release 1.2 gives
 clk_core to res_data 0.798 ns against the slow view's 2.180 (run r12, section 10).
