@@ -279,8 +279,9 @@ signal              behaviour
 ==================  ============================================================================================
 BIST_CTRL bit 0     a write of 1 (offset 0x040, write only) starts BIST
 bist_start          a rising edge starts BIST. The pin is asynchronous and passes a two-stage synchronizer on
-                    clk_core, with at most 6.25 ns to its first stage. A pin held high through a core reset
-                    starts nothing.
+                    clk_core, with at most 6.25 ns to its first stage, and is compared with its previous
+                    sample. It must stay high and then low for at least 2 clk_core cycles (12.5 ns) each. A pin
+                    held high through a core reset starts nothing.
 bist_done           low from the start, high in the cycle after the last BIST cycle, held until the next start
 bist_fail           low from the start, high at the end if any macro returned a wrong bit, held likewise
 BIST_FAIL           failed macros, bit 2l + b for template bank b of lane l and bit 16 + p for spectrum store p
