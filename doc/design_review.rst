@@ -114,7 +114,7 @@ T1    serious   With one mixer per lane the block hopped during steady      A ho
                 excitation at the first decision, when every candidate      entries for every usable candidate and for  histories in the steady phase, none hops
                 had one entry and the templates were still settling from    the one in use.
                 the priming line.
-T2    minor     Each score is the largest of 80 noisy entries, so a single  Release 1.1 sums 40 terms and scales the     closed in release 1.1: bench +test=steady, no
+T2    minor     Each score is the largest of 80 noisy entries, so a single  Release 1.1 sums 40 terms and scales the    closed in release 1.1: bench +test=steady, no
                 large entry sets it. With strong AFE noise and a margin     in-use score (section 4.8), as the review   hop at HOP_MARGIN 3, 2 and 1, failing on
                 of 8, a steady phase can still hop after many decisions.    of section 4 below worked out. A known      release 1.0; make eco-hop-noise, no false hop
                                                                             weakness of release 1.0.                    at margins 2 and 3 over 16 seeds of 2,000
@@ -280,3 +280,70 @@ L17   minor     C10's global route left one track over Metal2's adjusted    Meta
                 picture read release 1.0's adjustments for every
                 release.
 ====  ========  ==========================================================  ==========================================  ==============================================
+
+6. Review of the in-use noise measurement
+=========================================
+
+Release 1.3 changes how the candidate in use is measured (sections 4.6 and 4.8 of the interface specification), to
+mend two faults under a steady excitation: the priming line copied the excitation into the templates, and the
+in-use entries measured that copy fading, and a real excitation left a part at twice the sense frequency whose sum
+depended on the phase at each window's start. The proposal was read against the requirements and the specification
+alone and worked through with a numerical model of sections 4.3 to 4.8, while a first draft of the RTL was written
+beside it. The choice of the pair distance and the settling rule were amended after its findings (N2 to N6), and a
+second pass worked the amended rule again and found N9, whose fix went into the RTL and the model before the
+layout of release 1.3. The findings are given in the following table.
+
+====  ========  ==========================================================  ==========================================  ==============================================
+id    severity  failing case                                                fix                                         covered by
+====  ========  ==========================================================  ==========================================  ==============================================
+N1    serious   The excitation follows the 8-bit exc_phase, whose phase     None in the block: exc_phase is a port of   open as a limit: model runs of the review, one
+                steps put spurs beside the sense frequency that move        fixed width. Section 4.8 gives the limit,   noise seed each; bench +test=excite_lock and
+                against it from window to window. At 800 LSB in 8-line      found on the amended rule: no hop up to     +test=excite_primed at 250 and 800 LSB in
+                windows against 20 LSB rms of white noise the in-use        800 LSB in 4-line windows and up to 600     4-line windows at LISTEN_MIXERS 1 and 6
+                entries read 4.7 to 5.9 where noise alone gives 0.39, and   LSB in 8-line windows, hops from 1,000 and
+                the block hopped on up to two thirds of its decisions; at   700 LSB.
+                2047 LSB it hopped even in the reset 4-line windows.
+N2    serious   The offset reference also takes noise at odd multiples of   D is chosen for the largest share at the    open as a limit: second pass of the review
+                160 MHz / 2D on either side of f. With candidate 0 in use   candidate's own frequency. Sections 4.6
+                (D = 256) and M = 4, an interferer of 10 LSB 3.7 kHz        and 4.8 give the side lines and the level
+                beside f plus 312.5 kHz read 5.4 where the rule of          that hops: 7 LSB at M = 4, 10 at M = 6 and
+                releases 1.1 and 1.2 read 0.42, and the block hopped on     12 to 20 at M = 1, where the earlier rule
+                every decision.                                             held to 30 LSB.
+N3    serious   A change of LEARN_SHIFT restarts the learning transient     A change of LEARN_SHIFT, LISTEN_LINES or    second pass: LEARN_SHIFT 5 to 2 and 2 to 5 and
+                without clearing the count: after LEARN_SHIFT 5 to 2 one    the step also clears the count, and the     LISTEN_LINES 3 to 1 give noise-only settled
+                in-use pair sum read 1,798 against 1 to 3 before, and the   window that such a frame start opens is     entries; bench +test=difference changes both
+                block hopped at margins up to 5.                            unsettled. This covers the LISTEN_LINES
+                                                                            case of row H4 in release 1.3.
+N4    minor     Early line starts count: 1,100 one-sample lines filled the  A line start with a line-sync error clears  second pass: the same burst gives noise-only
+                count of 1,024 after two lines of learning, and the next    the count.                                  settled entries
+                entries read up to 1.6 x 10^5.
+N5    minor     The count's edges were not defined: which line starts       Section 4.6 defines the clearing cycles,    bench: every run compares each SPECTRUM read
+                count, which LEARN_SHIFT sets the limit, and whether the    the count before the window's first cycle   and each hop with the model
+                window's first cycle is included.                           and the LEARN_SHIFT before a frame start's
+                                                                            shadow copy. The model follows the RTL
+                                                                            cycle by cycle.
+N6    minor     The in-use sums take only sin^2(2 pi D step / 2^24) of      D is chosen for the largest share, which    second pass: a rise of F reads as 1 + (F - 1)
+                noise at their own frequency, so a narrowband rise reads    is then 0.75 or more outside 104 kHz of a   times the share, within 2.5%
+                lower, down to half at some steps under the first choice    multiple of 5 MHz and 0.904 or more at the
+                of D.                                                       reset steps. Section 4.8 gives the
+                                                                            detection at 0.75.
+N7    minor     Within 78 kHz of 0 or of 5 MHz the share falls towards 0,   Stated in section 4.6.                      review of the text
+                so the candidate in use is nearly deaf there.
+N8    minor     The proposal gave 1 to 8 lines a window, the register       Each line is self-contained, so the rule    review of the text
+                allows 1 to 32.                                             holds for every LISTEN_LINES; the text
+                                                                            gives no limit.
+N9    serious   Found by the second pass: the amended rule cleared the      Whatever clears the count also drops the    second pass: all these cases noise-only with
+                count but kept the previous sums, so where the count is     previous sums of the candidate in use.      the fix; bench +test=difference
+                reached before the next in-use window (24 / M x
+                (LISTEN_LINES + 1) lines over 2^(k+4)) the first settled
+                entry spans the change: 10,099 after LEARN_SHIFT 5 to 2 in
+                8-line windows, 2.4 x 10^5 to 2.9 x 10^5 after
+                LISTEN_LINES 3 to 1 at LEARN_SHIFT 0, each of which hops.
+====  ========  ==========================================================  ==========================================  ==============================================
+
+The reading found no fault in these cases: a steady excitation of 250 LSB at every usable reset candidate in windows
+of 1, 4 and 8 lines with M = 1 and 6 (no hop in about 15,000 decisions, where the earlier rule hopped at every
+decision for candidates 0, 3, 4 and 8), 800 LSB in 1 and 4-line windows, priming at LEARN_SHIFT 0, 5 and 7 with a
+full-scale excitation (the first ten settled entries 0, against 3,928 to 213,825 without settling), a hop between
+three steps, an interferer locked to a side line, and a candidate in use in an excluded band, which hops away under
+both rules. smp_valid gaps, M = 5 and lanes with different excitation were not worked.

@@ -204,6 +204,10 @@ k is LEARN_SHIFT + 1, from 1 to 8. T_new is written to (c, s) of the write bank.
 2i+1) are written together, so a pair is written only when both of its samples are in the same line. A sample that
 reads an unprimed bank makes its sense window invalid and its listen window incomplete (sections 4.5 and 4.6).
 
+A priming line writes each sample whole, so an excitation that is present while a bank is primed stays in the
+templates as a copy that fades by a factor of 1 - 2^-k a line. A hop, a new step or a new k leaves a like remnant of
+the old excitation. The in-use noise measurement waits for these to fade (section 4.6).
+
 4.4 Oscillators
 ---------------
 
@@ -283,11 +287,26 @@ M     windows to measure every candidate      schedule
 6     4                                       (0..5), ... (18..23)
 ====  ======================================  ==========================================================
 
-A mixer that measures the candidate in use takes the sense oscillator's sine and cosine in place of its own, so that
-a steady excitation gives the same sums in every such window. That holds only between windows with the same number of
-valid samples and lines. A change of LISTEN_LINES, or smp_valid gaps that differ between two windows of the candidate
-in use, leaves part of the excitation in its next entry, which can make the block hop at any margin, in either
-release. Software that changes LISTEN_LINES with HOP_EN set should clear HOP_EN for 11 scans of the candidates.
+A mixer that measures the candidate in use takes, in place of its own phase, the sense phase of the sample plus an
+offset, so that a steady excitation gives the same sums in every such window. With step the sense step of the cycle
+(CAND_STEP of the candidate in use) and D = 2^s, the offset is (2D x step + 2^23) mod 2^24 where bit s of the sample's
+position is 0, and 0 where it is 1. s is the one of 4 to 8 for which (step x 2^s) mod 2^23 lies nearest to 2^22, the
+larger s on a tie. Positions p and p + D of a line hold the same channel, and their sense phases differ by D x step.
+An excitation at the sense frequency gives each product a constant part and a part at twice the frequency, and the
+offset turns the sign of the second part of each first sample against its partner, so that these parts cancel in
+every pair, for any gain and phase of the channel. The constant part of a pair is the same in every window with the
+same lines and valid samples. The offset reference keeps unit magnitude, so white noise gives these sums the same
+power as any other mixer's. Of noise at the candidate's own frequency they take the share sin^2(2 pi D step / 2^24),
+and the rest of their response lies at f + and - odd multiples of 160 MHz / 2D. The choice of s keeps the share at
+0.5 or more, except for steps within 2^13 of a multiple of 2^19 (within 78 kHz of 0 or of 5 MHz).
+
+The entries of the candidate in use also wait for the templates to settle. A settle count is cleared in every cycle
+in which a bank is not primed, a hop takes effect, the step of the candidate in use changes at the lock or at a frame
+start, the shadow copy of LEARN_SHIFT or LISTEN_LINES changes, or a line start has a line-sync error. Every other line
+start adds one, up to 2^(k+4), with k from the LEARN_SHIFT in effect before that line start's shadow copy. A listen
+window is settled if the count had reached 2^(k+4) before its first cycle and that cycle does not clear the count. A
+change of LEARN_SHIFT or LISTEN_LINES taken at a frame start also leaves the window that the frame start opens
+unsettled. In 2^(k+4) lines a copy of the excitation fades by about e^-16, below the noise of any 12-bit excitation.
 
 The power of a sum pair (X, Y) is
 
@@ -295,10 +314,13 @@ The power of a sum pair (X, Y) is
 
 which fits 32 bits. At the close of a complete window, each candidate k measured by mixer m gets the entry P(I, Q) of
 each lane, except the candidate in use. For that one, each lane keeps the sums (I', Q') of the previous complete
-window that measured it. If they exist, the entry is P(I - I', Q - Q'), which cancels the steady excitation, and
-otherwise no entry is written for it in this window. The sums of the window then become the previous ones. Noise
-that is independent from window to window enters such an entry from both windows, with twice the power that it gives
-an entry of one window, and the hop decision allows for that from release 1.1 (section 4.8).
+settled window that measured it. If the closing window is settled and they exist, the entry is P(I - I', Q - Q'),
+which cancels the steady excitation, and otherwise no entry is written for it in this window. The sums of a settled
+window then become the previous ones, and an unsettled window leaves none. Noise that is independent from window to
+window enters such an entry from both windows, with twice the power that it gives an entry of one window, and the hop
+decision allows for that (section 4.8). smp_valid gaps that differ between the two samples of a pair, or between two
+windows of the candidate in use, leave part of the excitation in its entry. Releases 1.1 and 1.2 mixed the candidate
+in use with the sense phase itself and did not wait for settling, and release 1.0 also scored the entries otherwise.
 
 4.7 Spectrum history
 --------------------
@@ -337,10 +359,12 @@ hop                HOP_EN is set, ready holds, best exists, and score(best) x 2^
                    Release 1.0: score(best) x 2^HOP_MARGIN < score(in use)
 =================  ==============================================================================================
 
-A hop waits for full histories. A decision on them is not swayed by a single noisy window, nor by the learning
-transient after priming, which lasts a few times 2^k lines (k as in section 4.3) and is over by the time every
-candidate has 10 windows. A pair value is below 2^32, so a score is below 20 + 40 x (2^32 - 1) < 2^38 and the
-product in the hop condition below 2^46.
+A hop waits for full histories, and the history of the candidate in use holds settled windows only (section 4.6),
+so a decision is swayed neither by a single noisy window nor by the learning transient after priming, a hop or a
+change of the step, LEARN_SHIFT or LISTEN_LINES. The first decision on full histories therefore comes 2^(k+4) lines
+after the later bank is primed at the earliest, plus 11 windows of the candidate in use, one in every 24 / M
+complete windows rounded up: about 2,000 lines after the lock at the reset values and M = 1. A pair value is below
+2^32, so a score is below 20 + 40 x (2^32 - 1) < 2^38 and the product in the hop condition below 2^46.
 
 The score is a sum, so that every compared candidate is judged on the same number of terms (40, since only full
 histories are compared) and its relative spread falls with their number. The in-use candidate's entries are powers of
@@ -356,7 +380,8 @@ Gaussian and entries well above their rounding. A decision is taken on a full hi
 A rise of F in the noise power of the candidate in use, against all others, is detected after the given number of new
 in-use entries. With M listen mixers each candidate gets one entry every 24 / M windows, rounded up. The following
 table gives the chance that one decision hops under equal noise, and the entries needed to detect a rise, as median
-and 99th percentile.
+and 99th percentile. The columns of release 1.1 hold for the later releases, whose in-use entries carry the same
+white noise.
 
 ======  ========================  ========================  ==================  ==================
 margin  false hop, release 1.0    false hop, release 1.1    F = 8, 1.0 / 1.1    F = 16, 1.0 / 1.1
@@ -373,13 +398,28 @@ on consecutive lines share most of their entries, so these are not rates per sec
 stores round them and the 20 added, equal noise with mean entries from 0.14 to 100 gave no hop at HOP_MARGIN 2 and 3,
 and at most 2 in 4,000 decisions at HOP_MARGIN 1, at each level.
 
-In release 1.1 a hop needs the in-use candidate's noise to exceed about 0.8 x 2^HOP_MARGIN times the best
+From release 1.1 on a hop needs the in-use candidate's noise to exceed about 0.8 x 2^HOP_MARGIN times the best
 candidate's, the 0.8 being the shortfall of the lowest of 23 sums. HOP_MARGIN 0 hops whenever another candidate reads
 quieter, so under equal noise it hops on most decisions in either release, and HOP_MARGIN 1 still hops on about one
 decision in a thousand. Neither is meant for steady use. The reset value 2 detects a rise of 8 within 6 in-use entries
 in 99% of cases, about 144 windows at M = 1, and HOP_MARGIN 3 does not detect a rise below about 6.3. Release 1.0
 detected sooner, because one loud entry set its score, and for the same reason hopped on noise: at its reset value on
 16% of decisions.
+
+A rise confined to the sense frequency reaches the in-use entries with the share sin^2(2 pi D step / 2^24) of section
+4.6, so a rise of F reads as 1 + (F - 1) x share. The share is 0.904 or more at the reset steps, and 0.75 or more at
+any step outside 104 kHz of a multiple of 5 MHz, where a rise of 8 is detected at HOP_MARGIN 2 within 5 in-use
+entries as a median and 7 in 99% of cases, and a rise of 16 within 2 and 4.
+
+Two kinds of input read as noise in the in-use entries although they leave the sense sums alone. The excitation is
+built from the 8-bit exc_phase, whose phase steps put spurs beside the sense frequency that move against the sense
+phase from window to window. Against white noise of 20 LSB rms, with the reset values otherwise, an excitation of up
+to 800 LSB in 4-line windows and up to 600 LSB in 8-line windows made no hop at HOP_MARGIN 2, while 1,000 and 700 LSB
+did, and with 1-line windows none did up to 2,047 LSB. The limit scales with the noise. An interferer beside an odd
+multiple of 160 MHz / 2D on either side of the sense frequency reaches the in-use entries with up to 1 - share of its
+power: with candidate 0 in use, one of 7 LSB at M = 4, 10 LSB at M = 6 and 12 to 20 LSB at M = 1, 3.7 kHz off such a
+line, made the block hop where the rule of releases 1.1 and 1.2 held to 30 LSB. These figures come from a model of
+this section with one noise seed each.
 
 The in-use candidate stays in use while it is masked or excluded, since only eligible candidates are ranked and the
 rule compares them with it. Software that masks it should also move SENSE_INIT and reset the core, or leave a margin
