@@ -7,7 +7,7 @@
 # build folder, and the layout stage edits release 1.0's final database.
 ECO_BUILD   ?= build/tfe-eco
 ECO_SOURCES  = $(ECO_BUILD)/src
-ECO_PATCHES  = $(sort $(wildcard eco/*.patch))
+ECO_PATCHES  = eco/hop_score.patch eco/hop_score_bench.patch
 ECO_RTL      = $(addprefix $(ECO_SOURCES)/,$(RTL_FILES))
 ECO_SCOPE    = u_hop.
 ECO_START    = $(BUILD)/final
@@ -27,21 +27,27 @@ ifneq ($(BUILD),$(ECO_BUILD))
 
 # ---------------- Patched sources
 # The copy holds the design description, the RTL and the bench, with the
-# description's paths pointing into the copy.
-$(eval $(call content_stamp,eco_sources,$(ECO_PATCHES) design.json $(RTL_FILES) tb/tfe_model.sv tb/tfe_tb.sv,))
-
-$(ECO_SOURCES)/design.json: $(STAMPS)/eco_sources.sum
-	rm -rf $(ECO_SOURCES) && mkdir -p $(ECO_SOURCES)
-	cp -r rtl tb design.json $(ECO_SOURCES)/
-	for patch in $(ECO_PATCHES); do \
-	    patch -s -p1 -d $(ECO_SOURCES) < $$patch || { echo "eco: $$patch does not apply"; exit 1; }; \
+# description's paths pointing into the copy. The patches apply in the
+# order given.
+# $(call patched_sources,FOLDER,PATCHES)
+define patched_sources
+	rm -rf $(1) && mkdir -p $(1)
+	cp -r rtl tb design.json $(1)/
+	for patch in $(2); do \
+	    patch -s -p1 -d $(1) < $$patch || { echo "sources: $$patch does not apply"; exit 1; }; \
 	done
 	$(PYTHON_EXE) -c "import json, sys; \
-	    design = json.load(open('$@')); prefix = '$(ECO_SOURCES)/'; \
+	    design = json.load(open('$(1)/design.json')); prefix = '$(1)/'; \
 	    design['files'] = [prefix + name for name in design['files']]; \
 	    design['bench']['files'] = [prefix + name for name in design['bench']['files']]; \
 	    design['model'] = prefix + design['model']; \
-	    json.dump(design, open('$@', 'w'), indent=2)"
+	    json.dump(design, open('$(1)/design.json', 'w'), indent=2)"
+endef
+
+$(eval $(call content_stamp,eco_sources,$(ECO_PATCHES) design.json $(RTL_FILES) tb/tfe_model.sv tb/tfe_tb.sv,))
+
+$(ECO_SOURCES)/design.json: $(STAMPS)/eco_sources.sum
+	$(call patched_sources,$(ECO_SOURCES),$(ECO_PATCHES))
 
 eco-sources: $(ECO_SOURCES)/design.json
 

@@ -1,32 +1,53 @@
 # ------------------------------------------------------------------
-# lp.mk   Release 1.2: new layout of release 1.1's netlist
+# lp.mk   Release 1.3: planned clock tree and in-use measurement
 # ------------------------------------------------------------------
 
-# Release 1.2 lays out release 1.1's synthesis again with a planned
-# clock tree. Its stages run release 1.0's stage files through
-# flow/lp_stage.tcl, which adds flow/lp_settings.tcl, and its own clock
-# stage. No file that a stage of release 1.0 or 1.1 reads changes.
+# Release 1.3 takes release 1.1's sources with the in-use noise
+# measurement of its own patches, synthesizes them and lays them out
+# with the planned clock tree of the low-power flow. Its stages run
+# release 1.0's stage files through flow/lp_stage.tcl, which adds
+# flow/lp_settings.tcl, and its own clock stage. No file that a stage of
+# release 1.0 or 1.1 reads changes.
 LP_BUILD    ?= build/tfe-lp
 LP_STAMPS    = $(LP_BUILD)/stamps
-LP_NETLIST   = $(ECO_BUILD)/synth.v
+LP_SOURCES   = $(LP_BUILD)/src
+LP_PATCHES   = $(ECO_PATCHES) eco/inuse_measure.patch eco/inuse_bench.patch
+LP_RTL       = $(addprefix $(LP_SOURCES)/,$(RTL_FILES))
+LP_NETLIST   = $(LP_BUILD)/synth.v
 LP_SETTINGS ?= flow/lp_settings.tcl
 LP_COMMON    = flow/lp_stage.tcl flow/lp_setup.tcl $(LP_SETTINGS) $(wildcard constraints/lp/*.sdc) $(FLOW_COMMON)
 
-# The sub-make on release 1.2's folder for the checks and views of
+# The sub-make on release 1.3's folder for the checks and views of
 # release 1.0's rules; the stage rules must never run there.
 LP_MADE      = synth.v floorplan.odb place.odb cts.odb groute.odb route.odb eco.odb \
                final.odb final.def final.v final.spef final_max.spef final_min.spef final.gds
-LP_MAKE      = $(MAKE) --no-print-directory BUILD=$(LP_BUILD) RTL_FILES="$(ECO_RTL)" \
+LP_MAKE      = $(MAKE) --no-print-directory BUILD=$(LP_BUILD) RTL_FILES="$(LP_RTL)" \
                $(addprefix -o $(LP_BUILD)/,$(LP_MADE))
 
-.PHONY: lp-images lp-floorplan lp-place lp-cts lp-groute lp-route lp-eco lp-finish lp-clock-power release-defs release-defs-fault \
+.PHONY: lp-sources lp-synth lp-excite lp-equivalence lp-xcheck lp-images lp-floorplan lp-place lp-cts lp-groute lp-route lp-eco lp-finish lp-clock-power release-defs release-defs-fault \
         lef-footprint lef-footprint-fault clock-measure lp-workload-saving \
         lp-check-route lp-views lp-own-checks signoff-lp
 
 ifneq ($(BUILD),$(LP_BUILD))
 
+# ---------------- Sources and synthesis
+# Release 1.1's patches, then the in-use measurement's RTL and model and
+# its bench runs, on a copy of release 1.0's sources. The synthesis runs
+# release 1.0's rule in release 1.3's folder.
+$(eval $(call content_stamp,lp_sources,$(LP_PATCHES) design.json $(RTL_FILES) tb/tfe_model.sv tb/tfe_tb.sv,))
+
+$(LP_SOURCES)/design.json: $(STAMPS)/lp_sources.sum
+	$(call patched_sources,$(LP_SOURCES),$(LP_PATCHES))
+
+lp-sources: $(LP_SOURCES)/design.json
+
+lp-synth: lp-sources
+	@$(MAKE) --no-print-directory BUILD=$(LP_BUILD) RTL_FILES="$(LP_RTL)" synth
+
+$(LP_NETLIST): lp-synth ;
+
 # $(call lp_stamp,STAGE,FILES,SETTINGS) as content_stamp, in release
-# 1.2's folder
+# 1.3's folder
 define lp_stamp
 $(LP_STAMPS)/$(1).sum: $(2) FORCE
 	@mkdir -p $(LP_STAMPS) $(LP_BUILD)/logs
@@ -34,7 +55,7 @@ $(LP_STAMPS)/$(1).sum: $(2) FORCE
 	if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; echo "$(1): inputs changed"; fi
 endef
 
-# $(call lp_stage,STAGE_FILE,LOG) runs a stage in release 1.2's folder.
+# $(call lp_stage,STAGE_FILE,LOG) runs a stage in release 1.3's folder.
 lp_stage = FLOW_BUILD=$(LP_BUILD) FLOW_LP_SETTINGS=$(LP_SETTINGS) FLOW_NETLIST=$(LP_NETLIST) FLOW_ECO=flow/lp_eco.tcl FLOW_LP_STAGE=$(1) \
            FLOW_CTS_OPTIONS="$(LP_CTS_OPTIONS)" \
            $(PNR) $(PNR_OPTIONS) -log $(LP_BUILD)/logs/$(2).log flow/lp_stage.tcl > /dev/null 2>&1 \
@@ -79,7 +100,7 @@ $(LP_BUILD)/final.gds: $(LP_STAMPS)/gds.sum
 $(LP_BUILD)/%.def: $(LP_BUILD)/%.odb ;
 $(LP_BUILD)/final.v $(LP_BUILD)/final.spef $(LP_BUILD)/final_max.spef $(LP_BUILD)/final_min.spef: $(LP_BUILD)/final.odb ;
 
-# Pictures of the layout; the congestion map takes release 1.2's layer
+# Pictures of the layout; the congestion map takes release 1.3's layer
 # adjustments.
 lp-images: lp-finish
 	@$(LP_MAKE) images PICTURE_SETTINGS="flow/settings.tcl $(LP_SETTINGS)"
@@ -110,20 +131,22 @@ lp-clock-power: $(LP_POWER_SHARES)
 	    || { tail -n 30 $(LP_BUILD)/logs/clock_power_$(LP_POWER_STAGE).log; exit 1; }
 	@sed -n '/^part /,/^CLOCK POWER/p' $(LP_BUILD)/logs/clock_power_$(LP_POWER_STAGE).log
 
-# ---------------- Earlier releases unchanged
+# ---------------- Final DEFs of the releases
 # Releases 1.0 and 1.1 must still build their final DEFs with the
-# committed sums, since release 1.2's footprint and the ECO start from
-# release 1.0's. The fault changes one line of a copy.
+# committed sums, since release 1.3's footprint and the ECO start from
+# release 1.0's, and release 1.3 must build the final DEF that was signed
+# off. The fault changes one line of a copy of release 1.0's.
 RELEASE_SUMS  = signoff/release_defs.md5
 RELEASE_FAULT = $(LP_BUILD)/checks/release_defs
 
-release-defs: $(BUILD)/final.def $(ECO_BUILD)/final.def
+release-defs: $(BUILD)/final.def $(ECO_BUILD)/final.def $(LP_BUILD)/final.def
 	@$(PYTHON_EXE) scripts/release_defs.py --sums $(RELEASE_SUMS)
 
-release-defs-fault: $(BUILD)/final.def $(ECO_BUILD)/final.def
-	@rm -rf $(RELEASE_FAULT) && mkdir -p $(RELEASE_FAULT)/$(BUILD) $(RELEASE_FAULT)/$(ECO_BUILD)
+release-defs-fault: $(BUILD)/final.def $(ECO_BUILD)/final.def $(LP_BUILD)/final.def
+	@rm -rf $(RELEASE_FAULT) && mkdir -p $(RELEASE_FAULT)/$(BUILD) $(RELEASE_FAULT)/$(ECO_BUILD) $(RELEASE_FAULT)/$(LP_BUILD)
 	@sed '0,/^DIEAREA /s/^DIEAREA ( 0 0 )/DIEAREA ( 0 1 )/' $(BUILD)/final.def > $(RELEASE_FAULT)/$(BUILD)/final.def
 	@ln -s $(abspath $(ECO_BUILD))/final.def $(RELEASE_FAULT)/$(ECO_BUILD)/final.def
+	@ln -s $(abspath $(LP_BUILD))/final.def $(RELEASE_FAULT)/$(LP_BUILD)/final.def
 	@! cmp -s $(BUILD)/final.def $(RELEASE_FAULT)/$(BUILD)/final.def || { echo "release-defs-fault: the copy is unchanged"; exit 1; }
 	@if $(PYTHON_EXE) scripts/release_defs.py --sums $(RELEASE_SUMS) --root $(RELEASE_FAULT) > $(RELEASE_FAULT)/result.txt; then \
 	    cat $(RELEASE_FAULT)/result.txt; echo "release-defs-fault: the changed DEF passed"; exit 1; fi
@@ -179,16 +202,28 @@ clock-measure:
 	    --lef $(FLOW_CELL_LEF) $(FLOW_MACRO_LEFS) \
 	    --table $(MEASURE_BUILD)/reports/$(MEASURE_NAME).txt --json $(MEASURE_BUILD)/reports/$(MEASURE_NAME).json
 
-# ---------------- Views, own checks and sign-off of release 1.2
-# The ECO's bench and model drive the netlist runs, and the ECO's
+# ---------------- Views, own checks and sign-off of release 1.3
+# Release 1.3's bench and model drive the netlist runs, and its own
 # synthesis stages guide the equivalence proof. The utilization check
-# holds release 1.2's bound of 68.5%.
-LP_BENCH  = $(ECO_BENCH)
-LP_CHECKS = check-floorplan check-route check-layout check-clocks scan-shift scan-shift-fault bist-gate \
+# holds the low-power layout's bound of 68.5%. The landing check of the
+# routed layout reads release 1.3's settings and constraints, with the
+# clk_cfg skew terms, as its stages do.
+LP_BENCH  = $(LP_SOURCES)/tb/tfe_model.sv $(LP_SOURCES)/tb/tfe_tb.sv
+LP_CHECKS = check-floorplan check-layout check-clocks scan-shift scan-shift-fault bist-gate \
             equivalence check-views power-ratio ir-maps ir-maps-fault
 
 lp-check-route: lp-finish
-	@$(LP_MAKE) check-route
+	$(call lp_stage,check_route,check_route)
+	@grep "^Check" $(LP_BUILD)/logs/check_route.log
+
+lp-equivalence: lp-finish
+	@$(LP_MAKE) equivalence EQUIV_STAGES=$(LP_BUILD)/synth_stages
+
+# The four-state reset check on release 1.3's RTL, whose design files
+# come from its own description.
+lp-xcheck: lp-sources
+	@$(MAKE) --no-print-directory BUILD=$(LP_BUILD) xcheck \
+	    DESIGN_FILES="$$($(PYTHON_EXE) -c "import json; print(' '.join(json.load(open('$(LP_SOURCES)/design.json'))['files']))")"
 
 lp-views: lp-finish
 	@$(LP_MAKE) views RUN=$(RUN) VIRUS_BENCH="$(LP_BENCH) tests/virus_dump.sv"
@@ -196,21 +231,54 @@ lp-views: lp-finish
 lp-own-checks: lp-views
 	@failed=0; \
 	for check in $(LP_CHECKS); do \
-	    $(LP_MAKE) $$check POWER_BENCH="$(LP_BENCH)" EQUIV_STAGES=$(ECO_BUILD)/synth_stages \
+	    $(LP_MAKE) $$check POWER_BENCH="$(LP_BENCH)" EQUIV_STAGES=$(LP_BUILD)/synth_stages \
 	        FLOW_CHECK_UTILIZATION_ABOVE=0.055 IR_SETTINGS=$(LP_SETTINGS) \
-	        || { echo "own check failed on release 1.2: $$check"; failed=$$((failed + 1)); }; \
+	        || { echo "own check failed on release 1.3: $$check"; failed=$$((failed + 1)); }; \
 	done; \
-	for check in lef-footprint lef-footprint-fault lp-workload-saving; do \
-	    $(MAKE) --no-print-directory $$check || { echo "own check failed on release 1.2: $$check"; failed=$$((failed + 1)); }; \
+	for check in lp-check-route lp-xcheck lp-excite lef-footprint lef-footprint-fault lp-workload-saving; do \
+	    $(MAKE) --no-print-directory $$check || { echo "own check failed on release 1.3: $$check"; failed=$$((failed + 1)); }; \
 	done; \
 	$(MAKE) --no-print-directory clock-measure MEASURE_BUILD=$(LP_BUILD) \
-	    || { echo "own check failed on release 1.2: clock-measure"; failed=$$((failed + 1)); }; \
-	echo "release 1.2 own checks: $$failed failed"; \
+	    || { echo "own check failed on release 1.3: clock-measure"; failed=$$((failed + 1)); }; \
+	echo "release 1.3 own checks: $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# ---------------- Steady excitation at two mixer counts
+# The bench's runs of a steady excitation from exc_phase, built from
+# release 1.3's sources with LISTEN_MIXERS 1 and 6. The sign-off bench
+# runs them at 1 only. The two builds run side by side.
+EXCITE        = $(LP_BUILD)/excite
+EXCITE_RUNS   = excite_lock excite_primed
+EXCITE_MIXERS = 1 6
+EXCITE_JOBS   = $(shell echo $$(( ($(THREADS) + 1) / 2 )))
+EXCITE_FILES  = tests/power_clock_gate.v $(filter %_bist.v,$(SIM_MODELS)) \
+                $(shell $(PYTHON_EXE) -c "import json, os; path = '$(LP_SOURCES)/design.json'; \
+                    d = json.load(open(path)) if os.path.exists(path) else {'files': [], 'bench': {'files': []}}; \
+                    print(' '.join(d['files'] + d['bench']['files']))")
+
+lp-excite: lp-sources
+	@rm -rf $(EXCITE) && mkdir -p $(EXCITE)
+	@$(MAKE) --no-print-directory $(addprefix $(EXCITE)/mixers_,$(addsuffix /bench,$(EXCITE_MIXERS))) -j 2
+	@failed=0; \
+	for mixers in $(EXCITE_MIXERS); do for run in $(EXCITE_RUNS); do \
+	    log=$(EXCITE)/$${run}_$$mixers.log; \
+	    $(EXCITE)/mixers_$$mixers/bench +test=$$run > $$log 2>&1; status=$$?; \
+	    if [ $$status -eq 0 ] && grep -q "^BENCH PASS" $$log; then \
+	        echo "excite: $$run at LISTEN_MIXERS $$mixers: pass"; \
+	    else \
+	        echo "excite: $$run at LISTEN_MIXERS $$mixers: FAIL"; grep -E "ERROR|BENCH" $$log | head -n 8; failed=$$((failed + 1)); \
+	    fi; \
+	done; done; \
+	[ $$failed -eq 0 ]
+
+$(EXCITE)/mixers_%/bench:
+	verilator --binary --timing -j $(EXCITE_JOBS) -Wno-fatal -Wno-lint -Wno-style --top-module tfe_tb -DFUNCTIONAL \
+	    -DLISTEN_MIXERS=$* -Mdir $(EXCITE)/mixers_$* -o bench $(EXCITE_FILES) > $(EXCITE)/build_$*.log 2>&1 \
+	    || { tail -n 30 $(EXCITE)/build_$*.log; exit 1; }
 
 # ---------------- Workload power against release 1.1
 # The power ratio's workload run of both releases' routed netlists, same
-# window and corner, each on its own extraction; release 1.2's must lie
+# window and corner, each on its own extraction; release 1.3's must lie
 # at least LP_SAVING below release 1.1's.
 LP_SAVING ?= 0.05
 
@@ -219,8 +287,8 @@ lp-workload-saving:
 	@$(LP_MAKE) power-ratio POWER_BENCH="$(LP_BENCH)"
 	@$(PYTHON_EXE) scripts/workload_saving.py --before $(ECO_BUILD)/power --after $(LP_BUILD)/power --saving $(LP_SAVING)
 
-# Release 1.0's and 1.1's DEFs are compared with their sums before the
-# frozen check starts from release 1.0's.
+# The final DEFs are compared with their sums before the frozen check
+# starts from release 1.0's.
 signoff-lp: lp-finish
 	@status=0; \
 	$(MAKE) --no-print-directory release-defs release-defs-fault || status=1; \

@@ -475,6 +475,11 @@ stands for the driver and the AFE (the testbench and model document, section 1.2
 the line rate are never chosen, because the learner would remove an excitation there (the interface specification,
 section 4.8).
 
+exc_phase has 8 bits, so an excitation built from it carries spurs from its phase steps, some beside the sense
+frequency, which move against the sense phase. The block's in-use noise measurement reads them as noise. Against
+white AFE noise of 20 LSB rms, an excitation of up to 800 LSB in 4-line listen windows (the reset value) or 600 LSB
+in 8-line windows made no hop at the reset margin, and larger ones can (the interface specification, section 4.8).
+
 11. What was not checked
 ========================
 

@@ -374,3 +374,65 @@ smallest chances), and the effect of the stores' rounding by ``scripts/hop_round
 
 No run exercises the new widths at full scale (a 38-bit score, the shift by 8, equal sides of the comparison), and no
 run changes LISTEN_LINES with HOP_EN set (review rows H4 and H5).
+
+11. Release 1.3
+===============
+
+Release 1.3 changes the in-use noise measurement (the interface specification, sections 4.6 and 4.8). Its RTL, model
+and bench are release 1.1's with the patches ``eco/inuse_measure.patch`` (RTL and model) and ``eco/inuse_bench.patch``
+(bench) applied after release 1.1's, in release 1.3's build folder. Everything above holds for release 1.3, except
+where this section says otherwise.
+
+11.1 Model
+----------
+
+The listen mixer of the candidate in use takes the sense phase plus the pair offset of section 4.6, with the pair
+distance chosen from the step, and the model keeps the settle count with all its clearing events. An unsettled window
+of the candidate in use writes no entry and leaves no previous sums, and every clearing event drops them. The bench's
+mixer count is the define ``LISTEN_MIXERS`` (default 1), which also sets the design's parameter, so that the same
+bench builds at every mixer count.
+
+11.2 Runs
+---------
+
+The two runs that release 1.3 adds drive an excitation that follows exc_phase as the excitation driver does: the
+sample of lane l, channel c in cycle t is round(A x (0.5 + c / 30) x sin(2 pi e / 256)) with e the value of exc_phase
+in cycle t - 2, plus white Gaussian noise of 20 LSB rms, independent on every lane (``+noise_seed=N``). Both keep the
+reset register values with HOP_EN set, a frame start with every fourth line, smp_valid high and res_ready high, and
+run in two parts, SENSE_INIT 0 and then SENSE_INIT 12 after a core reset. Each part lasts past the latest first
+decision on full histories that section 4.8 allows (2,088 lines at M = 1), must take at least one such decision, must
+make no hop, and reads all 240 entries of every lane at its end: the mean of the in-use candidate's entries must stay
+below 6 times that of the quietest other candidate plus 2. Each part prints lane 0's first in-use entries and the
+scores at the first decision.
+
+==============  ==================================================================================================
+run             excitation
+==============  ==================================================================================================
+excite_lock     from the locking line on, so that the priming line copies it into the templates; 250 LSB in the
+                first part and 800 LSB in the second
+excite_primed   from the third line after the lock, after both banks are primed; 800 LSB in both parts
+==============  ==================================================================================================
+
+On release 1.1's and 1.2's RTL both runs fail at LISTEN_MIXERS 1 and 6: excite_lock hops at the first decision in both
+parts (score in use 5,245 against 38 at M = 1 in the first part), with lane 0's first in-use entries 1,177, 84 and 28,
+the priming copy fading; excite_primed hops in its first part, with entries from 17 to 81 from the part at twice the
+sense frequency. On release 1.3 both pass at both mixer counts, with in-use entries of 0 to 2 and the in-use mean at
+0.42 to 0.54 against noise alone. ``make lp-excite`` builds the bench at LISTEN_MIXERS 1 and 6 and runs both.
+
+The settle time lengthens the runs that wait for full histories. The hop run's ready wait, and the first decision of
+the steady and detect runs, now add 2^(LEARN_SHIFT + 5) + 1 lines for settling and place the first in-use window of
+the candidate in use after it; their checks are unchanged. The difference run now settles before its windows of
+candidate 0 and fails if a part gives that candidate no entry.
+
+Three faults belong to release 1.3's sign-off configuration: release 1.0's decision in release 1.3's copy of the hop
+controller (``eco/faults/decision_release_1_0_lp.patch``, must fail ``bench:run/test=steady``), the in-use mixer
+without its pair offset (``eco/faults/inuse_no_offset.patch``, must fail ``bench:run/test=excite_primed``) and the
+in-use history without settling (``eco/faults/inuse_no_settling.patch``, must fail ``bench:run/test=excite_lock``).
+
+11.3 What is not covered
+------------------------
+
+No run changes LEARN_SHIFT or the step of the candidate in use with HOP_EN set, has smp_valid gaps under a steady
+excitation, or drives the excitation at amplitudes where the spurs of the 8-bit exc_phase make the block hop
+(section 4.8); the review's model covers these (review rows N1 to N9). The sign-off bench runs the design at
+LISTEN_MIXERS 1 only.

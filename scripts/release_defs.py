@@ -8,7 +8,7 @@ import re
 import sys
 from pathlib import Path
 
-RELEASE_DEFS = ("build/tfe/final.def", "build/tfe-eco/final.def")
+RELEASE_DEFS = ("build/tfe/final.def", "build/tfe-eco/final.def", "build/tfe-lp/final.def")
 SUM_LINE     = re.compile(r"^([0-9a-f]{32}) [ *](\S.*)$")
 
 

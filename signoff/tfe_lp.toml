@@ -1,14 +1,14 @@
 # ------------------------------------------------------------------
-# tfe_lp.toml   Sign-off configuration of release 1.2's layout
+# tfe_lp.toml   Sign-off configuration of release 1.3
 # ------------------------------------------------------------------
 
 include  = ["signoff/tfe.limits.toml", "signoff/tfe.block.toml", "signoff/tfe_lp.modes.toml"]
 name     = "tfe-lp"
-design   = "build/tfe-eco/src/design.json"
+design   = "build/tfe-lp/src/design.json"
 patience = 3
 
 [files]
-synth = "build/tfe-eco/synth.v"
+synth = "build/tfe-lp/synth.v"
 def   = "build/tfe-lp/final.def"
 gds   = "build/tfe-lp/final.gds"
 
@@ -19,7 +19,7 @@ gds   = "build/tfe-lp/final.gds"
 [frozen]
 start  = "build/tfe/final.def"
 keep   = ["pins", "pin_order", "outline"]
-reason = "release 1.2 is a new layout of release 1.1's netlist with the same footprint: pins, pin order and outline stay, placement and routing are new"
+reason = "release 1.3 is a new layout with release 1.0's footprint: pins, pin order and outline stay, netlist, placement and routing are new"
 
 # ------------------------------------------------------------------
 # Clock network power
@@ -34,6 +34,20 @@ max    = 61.8
 # Faults of the bench
 # ------------------------------------------------------------------
 
+# Release 1.0's decision in release 1.3's copy must fail the steady run,
+# which holds HOP_MARGIN 3, 2 and 1 under equal noise on full histories.
 [[fault]]
-patch = "eco/faults/decision_release_1_0.patch"
+patch = "eco/faults/decision_release_1_0_lp.patch"
 fails = "bench:run/test=steady"
+
+# The in-use mixer without its pair offset must hop under the steady
+# excitation that starts after priming.
+[[fault]]
+patch = "eco/faults/inuse_no_offset.patch"
+fails = "bench:run/test=excite_primed"
+
+# The in-use history without settling must hop under the excitation that
+# the priming line copies into the templates.
+[[fault]]
+patch = "eco/faults/inuse_no_settling.patch"
+fails = "bench:run/test=excite_lock"
