@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# lp_settings.tcl   Release 1.2's layout settings over the common ones
+# lp_settings.tcl   Low-power layout settings over the common ones
 # ------------------------------------------------------------------
 
 # ---------------- Constraints
@@ -57,6 +57,12 @@ set macro_tap_reach      600
 set routed_hold_margin   0.03
 set hold_margin          0.05
 
+# A third round of the routed repair. The second repairs on estimates of
+# its own new wires, and in release 1.3's first full layout (run r13,
+# layout D2) they came out 0.22 ns worse on the res_ready paths into the
+# egress register, which ended at -0.109 ns.
+set eco_rounds           3
+
 # ---------------- Power recovery
 # Share of the paths with setup slack over the margin whose cells the
 # clock stage may make smaller (0: none). All of them: with the hold
@@ -64,13 +70,14 @@ set hold_margin          0.05
 set recover_power        100
 
 # ---------------- Global route
-# Metal2 keeps 60% of its tracks, against release 1.0's 55%: with the
-# settings above, global route left one track over Metal2's adjusted
-# capacity on three to four tile edges beside the cfg_wdata pins while
-# detailed routing ended clean (trial C10), and at 60% none (trial C13).
-# The placer does not read the adjustment.
+# Metal2 keeps 62% of its tracks, against release 1.0's 55%. At 55% and
+# 60% the incremental routes of the repairs left one track over Metal2's
+# adjusted capacity on one to four scattered tile edges, each time in
+# other places, while detailed routing ended clean (run r12, trial C10,
+# and run r13, layouts D1 and D2). The placer does not read the
+# adjustment.
 set layer_adjustment {
-    Metal2  0.40
+    Metal2  0.38
     Metal3  0.25
     Metal4  0.1
     Metal5  0.15

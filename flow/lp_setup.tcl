@@ -1,10 +1,29 @@
 # ------------------------------------------------------------------
-# lp_setup.tcl   Release 1.2's procedures over the common ones
+# lp_setup.tcl   Low-power layout's procedures over the common ones
 # ------------------------------------------------------------------
 
-# Read after flow/setup.tcl in every stage of release 1.2, so that its
-# procedures of the same name are replaced here and not in release 1.0's
-# file.
+# Read after flow/setup.tcl in every stage of the low-power layout, so
+# that its procedures of the same name are replaced here and not in
+# release 1.0's file.
+
+# ---------------- Congestion reports
+# A global route keeps the congestion markers of the routes before it and
+# writes them into its own report as well (the router warns GRT-1279), so
+# the routed repair's last round reported an edge that only its first
+# round had left over (run r13, layout D3). Each route that writes a
+# report starts without markers.
+if {[info commands flow_global_route] eq ""} {
+    rename global_route flow_global_route
+}
+proc global_route {args} {
+    if {"-congestion_report_file" in $args} {
+        set category [[ord::get_db_block] findMarkerCategory "Global route"]
+        if {$category ne "NULL"} {
+            odb::dbMarkerCategory_destroy $category
+        }
+    }
+    uplevel 1 [list flow_global_route {*}$args]
+}
 
 # ---------------- clk_cfg insertion
 # As release 1.0's balance, delay cells at the clk_cfg root bring its mean
