@@ -65,6 +65,12 @@ step eco-sources make eco-sources
 step sign-off-function-eco signoff_step build/ci_function_eco.log \
     run signoff/tfe_eco.toml --only lock,design,bench,mutants,coverage -j "$THREADS" --out build/signoff-ci-eco
 
+step lp-sources make lp-sources
+step sign-off-function-lp signoff_step build/ci_function_lp.log \
+    run signoff/tfe_lp.toml --only lock,design,bench,mutants,coverage -j "$THREADS" --out build/signoff-ci-lp
+step lp-excite make lp-excite THREADS="$THREADS"
+step lp-reset-xcheck make lp-xcheck THREADS="$THREADS"
+
 step reset-xcheck make xcheck THREADS="$THREADS"
 step model-schedule make model-schedule THREADS="$THREADS"
 step mutant-proofs make mutant-proofs
@@ -83,11 +89,12 @@ step eco-flow-slack make eco-check-route THREADS="$THREADS"
 step sign-off-eco-frozen signoff_step build/ci_frozen_eco.log \
     run signoff/tfe_eco.toml --only frozen -j "$THREADS" --out build/signoff-ci-eco-frozen
 
-# ---------------- New layout of release 1.2
-step release-defs make release-defs THREADS="$THREADS"
-step release-defs-fault make release-defs-fault THREADS="$THREADS"
+# ---------------- Layout of release 1.3, the delivered release
 step lp-layout make lp-finish THREADS="$THREADS"
 step lp-flow-slack make lp-check-route THREADS="$THREADS"
+step release-defs make release-defs THREADS="$THREADS"
+step release-defs-fault make release-defs-fault THREADS="$THREADS"
+step lp-equivalence make lp-equivalence THREADS="$THREADS"
 step sign-off-lp-frozen signoff_step build/ci_frozen_lp.log \
     run signoff/tfe_lp.toml --only frozen -j "$THREADS" --out build/signoff-ci-lp-frozen
 
