@@ -24,7 +24,7 @@ LP_MADE      = synth.v floorplan.odb place.odb cts.odb groute.odb route.odb eco.
 LP_MAKE      = $(MAKE) --no-print-directory BUILD=$(LP_BUILD) RTL_FILES="$(LP_RTL)" \
                $(addprefix -o $(LP_BUILD)/,$(LP_MADE))
 
-.PHONY: lp-sources lp-synth lp-excite lp-equivalence lp-xcheck lp-images lp-floorplan lp-place lp-cts lp-groute lp-route lp-eco lp-finish lp-clock-power release-defs release-defs-fault \
+.PHONY: lp-sources lp-synth lp-excite lp-excite-fault lp-equivalence lp-xcheck lp-images lp-floorplan lp-place lp-cts lp-groute lp-route lp-eco lp-finish lp-clock-power release-defs release-defs-fault \
         lef-footprint lef-footprint-fault clock-measure lp-workload-saving \
         lp-check-route lp-views lp-own-checks signoff-lp
 
@@ -235,7 +235,7 @@ lp-own-checks: lp-views
 	        FLOW_CHECK_UTILIZATION_ABOVE=0.055 IR_SETTINGS=$(LP_SETTINGS) \
 	        || { echo "own check failed on release 1.3: $$check"; failed=$$((failed + 1)); }; \
 	done; \
-	for check in lp-check-route lp-xcheck lp-excite lef-footprint lef-footprint-fault lp-workload-saving; do \
+	for check in lp-check-route lp-xcheck lp-excite lp-excite-fault lef-footprint lef-footprint-fault lp-workload-saving; do \
 	    $(MAKE) --no-print-directory $$check || { echo "own check failed on release 1.3: $$check"; failed=$$((failed + 1)); }; \
 	done; \
 	$(MAKE) --no-print-directory clock-measure MEASURE_BUILD=$(LP_BUILD) \
@@ -275,6 +275,40 @@ $(EXCITE)/mixers_%/bench:
 	verilator --binary --timing -j $(EXCITE_JOBS) -Wno-fatal -Wno-lint -Wno-style --top-module tfe_tb -DFUNCTIONAL \
 	    -DLISTEN_MIXERS=$* -Mdir $(EXCITE)/mixers_$* -o bench $(EXCITE_FILES) > $(EXCITE)/build_$*.log 2>&1 \
 	    || { tail -n 30 $(EXCITE)/build_$*.log; exit 1; }
+
+# The excitation runs must fail on the in-use rule of releases 1.1 and
+# 1.2: without the pair offset the run after priming hops, and without
+# settling the run from the lock. Each fault patches a copy of release
+# 1.3's sources, whose bench is built at LISTEN_MIXERS 1.
+EXCITE_FAULTS = inuse_no_offset:excite_primed inuse_no_settling:excite_lock
+
+lp-excite-fault: lp-sources
+	@rm -rf $(EXCITE)/faults && mkdir -p $(EXCITE)/faults
+	@for fault in $(EXCITE_FAULTS); do \
+	    name=$${fault%:*}; copy=$(EXCITE)/faults/$$name; \
+	    mkdir -p $$copy && cp -r $(LP_SOURCES)/. $$copy/ || exit 1; \
+	    sed 's#build/tfe-lp/src/##' eco/faults/$$name.patch | patch -s -p1 -d $$copy \
+	        || { echo "excite fault: eco/faults/$$name.patch does not apply"; exit 1; }; \
+	done
+	@$(MAKE) --no-print-directory -j 2 $(foreach fault,$(EXCITE_FAULTS),$(EXCITE)/faults/$(firstword $(subst :, ,$(fault)))/bench)
+	@failed=0; \
+	for fault in $(EXCITE_FAULTS); do \
+	    name=$${fault%:*}; run=$${fault#*:}; log=$(EXCITE)/faults/$$name/$$run.log; \
+	    $(EXCITE)/faults/$$name/bench +test=$$run > $$log 2>&1; \
+	    if grep -q "^BENCH PASS" $$log || ! grep -q "hops in part" $$log; then \
+	        echo "excite fault: $$run passed with eco/faults/$$name.patch, or failed without a hop"; failed=1; \
+	    else \
+	        echo "excite fault: $$run fails with eco/faults/$$name.patch: $$(grep -m 1 'hops in part' $$log)"; \
+	    fi; \
+	done; \
+	[ $$failed -eq 0 ]
+
+$(EXCITE)/faults/%/bench:
+	verilator --binary --timing -j $(EXCITE_JOBS) -Wno-fatal -Wno-lint -Wno-style --top-module tfe_tb -DFUNCTIONAL \
+	    -Mdir $(EXCITE)/faults/$* -o bench tests/power_clock_gate.v $(filter %_bist.v,$(SIM_MODELS)) \
+	    $$($(PYTHON_EXE) -c "import json; d = json.load(open('$(LP_SOURCES)/design.json')); \
+	        print(' '.join(name.replace('$(LP_SOURCES)/', '$(EXCITE)/faults/$*/') for name in d['files'] + d['bench']['files']))") \
+	    > $(EXCITE)/faults/$*/build.log 2>&1 || { tail -n 30 $(EXCITE)/faults/$*/build.log; exit 1; }
 
 # ---------------- Workload power against release 1.1
 # The power ratio's workload run of both releases' routed netlists, same

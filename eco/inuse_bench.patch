@@ -1,16 +1,3 @@
---- a/design.json	2026-12-25 22:39:22.918800807 +0000
-+++ b/design.json	2026-12-25 22:39:22.929277914 +0000
-@@ -69,7 +69,9 @@
-       "+test=axi",
-       "+test=difference",
-       "+test=steady",
--      "+test=detect"
-+      "+test=detect",
-+      "+test=excite_lock",
-+      "+test=excite_primed"
-     ]
-   },
-   "spec": "doc/interface.rst",
 --- a/tb/tfe_tb.sv	2026-12-25 22:39:22.918707529 +0000
 +++ b/tb/tfe_tb.sv	2026-12-25 22:40:49.044766815 +0000
 @@ -8,8 +8,14 @@

@@ -39,15 +39,3 @@ max    = 61.8
 [[fault]]
 patch = "eco/faults/decision_release_1_0_lp.patch"
 fails = "bench:run/test=steady"
-
-# The in-use mixer without its pair offset must hop under the steady
-# excitation that starts after priming.
-[[fault]]
-patch = "eco/faults/inuse_no_offset.patch"
-fails = "bench:run/test=excite_primed"
-
-# The in-use history without settling must hop under the excitation that
-# the priming line copies into the templates.
-[[fault]]
-patch = "eco/faults/inuse_no_settling.patch"
-fails = "bench:run/test=excite_lock"
