@@ -595,4 +595,50 @@ power, drop, taps                 276.23 mW on the virus at sign-off (299.6 befo
 ================================  ===========================================================================
 
 The clk_cfg figures are the flow's own timer on its own extraction with release 1.0's constraints, as in section
-3.1. ``make lp-views`` writes the views of release 1.2 into ``views/`` of its build folder, with their own manifest.
+3.1. At commit 86fcb7c, ``make lp-views`` writes the views of release 1.2 into ``views/`` of its build folder, with
+their own manifest; from release 1.3 on the same target writes release 1.3's.
+
+14. Release 1.3
+===============
+
+Release 1.3 changes the in-use noise measurement of the hop controller (the interface specification, sections 4.6
+and 4.8) and is laid out anew by release 1.2's low-power flow, with the same footprint (run r13). The changes that the
+chip sees are given in the following table; figures are from layout D4 of run r13, the released one.
+
+================================  ===========================================================================
+item                              release 1.3 against release 1.2
+================================  ===========================================================================
+ports, pin order, outline         unchanged, by the sign-off command's frozen check against release 1.0's
+                                  final DEF
+LEF                               the same signal pins and pin shapes, the same ten supply taps and the
+                                  same size; 3 of the 5 VDD segments of the southernmost TopMetal2 cross
+                                  strap have one end 50 um further east (``make lef-footprint`` fails on
+                                  them), since
+                                  the west spine is 20 um wider and the grid is cut around the macro
+                                  columns, which lie 14 to 22 um further east; the obstructions are drawn
+                                  from the new routing
+register map                      unchanged, with every reset value
+hop behaviour                     a steady excitation that follows exc_phase no longer makes the block hop;
+                                  the first decision on full histories comes 2^(k+4) lines after priming,
+                                  a hop or a change of the step, LEARN_SHIFT or LISTEN_LINES, plus eleven
+                                  windows of the candidate in use (about 2,000 lines at the reset values
+                                  and one mixer), and an excitation above the limit of section 10 can
+                                  still make it hop
+scan chains                       16 chains: 15 of clk_core with 1,329 or 1,330 flops and the clk_cfg
+                                  chain with 838, in the order of the new placement
+netlist, GDS, SPEF                new views of the new layout
+clock insertion (register mean)   2.118 ns at the slow corner (2.156 before) and 0.901 ns at the fast one
+                                  (0.948), by the layout's clock check
+Liberty                           clk_core to res_data 1.260 to 2.155 ns at the slow corner, 0.777 to
+                                  1.294 ns typical and 0.503 to 0.791 ns fast; minimum clk_core period
+                                  6.145, 3.899 and 2.598 ns at the slow, typical and fast corners
+early macro clock                 0.336 to 0.665 ns ahead at the slow corner and 0.146 to 0.261 ns at the
+                                  fast one, within the bounds of section 3.3
+power                             277.89 mW on the virus at sign-off (276.23 before), of which 60.96 mW is
+                                  the clock network (61.42); 147.76 mW on the workload by the power ratio's
+                                  run (147.96)
+================================  ===========================================================================
+
+The clk_cfg skew allowance of section 3.1, 80 ps late and 215 ps early, is a term of the constraints of release 1.3's
+stages, landing check and sign-off, which all pass with it. ``make lp-views`` writes the views of release 1.3 into
+``views/`` of its build folder, with their own manifest.

@@ -409,3 +409,19 @@ hold buffers                             1,235        not set      1,600        
 utilization                              68.94%       <= 68.5%     67.9%        67.7%
 mean insertion, slow corner              1.917 ns     about 2.1    2.165 ns     2.156 ns
 =======================================  ===========  ===========  ===========  ===============
+
+11. In-use noise measurement of release 1.3
+===========================================
+
+Release 1.3 changes the measurement of the candidate in use (the interface specification, section 4.6): its mixer
+takes the sense phase plus a pair offset, and its entries wait for a settle count. The change lies in the hop
+controller alone, with 30 registers more and one 24-bit adder in front of the listen oscillators' sine table, and
+keeps every port, register and reset value. Its budget is the clock power and workload margins of section 10.3: 30
+registers at about 3 uW of clock power each on the virus take about 0.1 mW of the 0.38 mW left under the goal. The
+netlist is synthesized from release 1.3's own sources and laid out again by the flow of section 10, with two changes
+that the new netlist asked for (run r13): a third round of the routed repair, since the second came out 0.22 ns worse
+than its estimate on the res_ready paths, and 62% of Metal2's tracks at global route, since the repairs' incremental
+routes left single tracks over at scattered places. Layout D4 reads 60.96 mW of clock power, 147.76 mW on the
+workload (5.27% below release 1.1) and 67.9% utilization. The larger hop controller makes the west spine 220 um wide
+where release 1.0's is 200 um (section 5 sizes it from its planned cells), which moves the macro columns 14 to 22 um
+east and changes three supply segments of the abstract; at 200 um the spine congested (run r13, layout D5).

@@ -421,13 +421,20 @@ sense frequency. On release 1.3 both pass at both mixer counts, with in-use entr
 
 The settle time lengthens the runs that wait for full histories. The hop run's ready wait, and the first decision of
 the steady and detect runs, now add 2^(LEARN_SHIFT + 5) + 1 lines for settling and place the first in-use window of
-the candidate in use after it; their checks are unchanged. The difference run now settles before its windows of
-candidate 0 and fails if a part gives that candidate no entry.
+the candidate in use after it; their checks are unchanged. The difference run settles before its windows of candidate
+0: its first part runs at LEARN_SHIFT 0, and its second takes both 32-line windows in one settled period at
+LEARN_SHIFT 4, where every lane's entry saturates at 2147475456. It fails if a part gives candidate 0 no entry. The
+twelve runs took 81 s in all in the sign-off run of release 1.3, against the command's aim of 40 s; its gate and
+mutant checks, which repeat them, ended 30 and 35 minutes into that run, at 8 jobs.
 
-Three faults belong to release 1.3's sign-off configuration: release 1.0's decision in release 1.3's copy of the hop
-controller (``eco/faults/decision_release_1_0_lp.patch``, must fail ``bench:run/test=steady``), the in-use mixer
-without its pair offset (``eco/faults/inuse_no_offset.patch``, must fail ``bench:run/test=excite_primed``) and the
-in-use history without settling (``eco/faults/inuse_no_settling.patch``, must fail ``bench:run/test=excite_lock``).
+The sign-off command's bench keeps its twelve runs: the two excitation runs take about 17 s each at the reset values,
+which their first decision needs, against 40 s that the command allows all runs together, since gates and mutants
+repeat them. ``make lp-excite`` runs them at LISTEN_MIXERS 1 and 6 in CI and in release 1.3's own checks, and ``make
+lp-excite-fault`` builds the bench from copies of release 1.3's sources with the pair offset taken out
+(``eco/faults/inuse_no_offset.patch``) or the settling taken out (``eco/faults/inuse_no_settling.patch``) and needs
+excite_primed and excite_lock to hop on them; both hop in their first part. The sign-off configuration's fault puts
+release 1.0's decision into release 1.3's copy of the hop controller (``eco/faults/decision_release_1_0_lp.patch``),
+which must fail ``bench:run/test=steady``.
 
 11.3 What is not covered
 ------------------------
