@@ -51,4 +51,9 @@ r12  43b6045  route      +0.103    0.00      +0.069     0         0    trial C13
 r12  43b6045  route      +0.104    0.00      +0.069     0         0    trial C14, leaves     r12_clock_tree.rst
 r12  43b6045  route      +0.117    0.00      +0.070     1         0    trial C15, stand-in   r12_clock_tree.rst
 r12  3736e2d  route      +0.104    0.00      +0.069     0         0    release 1.2, C14      r12_clock_tree.rst
+r13  389f288  route      +0.102    0.00      +0.073     3         0    D1, first RTL draft   r13_inuse_measure.rst
+r13  389f288  route      -0.109    -0.40     +0.065     2         0    D2, amended RTL       r13_inuse_measure.rst
+r13  389f288  route      +0.101    0.00      +0.065     0         0    D3, third repair      r13_inuse_measure.rst
+r13  ea14631  route      +0.105    0.00      +0.072     0         0    release 1.3, D4       r13_inuse_measure.rst
+r13  a799079  route      -3.038    not kept  +0.069     208       0    D5, spine 200 um      r13_inuse_measure.rst
 ===  =======  =========  ========  ========  =========  ========  ===  ====================  ===============================

@@ -34,16 +34,16 @@ tfe-eco,wire_length_um,8.4643e+06
 tfe-lp,bench_cycles,37688
 tfe-lp,bench_sample_msps,1280
 tfe-lp,bench_virus_mean_abs_residual,2727
-tfe-lp,cell_area_um2,2.39117e+06
+tfe-lp,cell_area_um2,2.39749e+06
 tfe-lp,core_area_um2,5.24861e+06
 tfe-lp,die_area_um2,5.35001e+06
-tfe-lp,excepted_endpoints,26
+tfe-lp,excepted_endpoints,22
 tfe-lp,exceptions,16
-tfe-lp,hold_slack_ns,0.065607
+tfe-lp,hold_slack_ns,0.068284
 tfe-lp,max_delays_ns,18.75
 tfe-lp,period_ns,6.25
-tfe-lp,power_mw,276.234
-tfe-lp,setup_slack_ns,0.105437
-tfe-lp,synth_cells,110683
-tfe-lp,timed_endpoints,172811
-tfe-lp,wire_length_um,8.44028e+06
+tfe-lp,power_mw,277.894
+tfe-lp,setup_slack_ns,0.161945
+tfe-lp,synth_cells,112604
+tfe-lp,timed_endpoints,173049
+tfe-lp,wire_length_um,8.48974e+06

@@ -15,35 +15,115 @@ cells of the hop controller in the west spine only (`runs/r11/eco_area.png`).
 
 ## Status
 
-Release 1.2 (run r12) is layout C14, commit 3736e2d. It passes the sign-off command's record run, and its release
-run (`--release`, started on commit c5d66a2) printed SIGNOFF PASS with nothing open and the record holding
-18 of 18 figures. It meets its clock power goal (61.42 mW against 61.8 mW), the workload saving (5.14% against 5%),
-the timing aims and the utilization bound; the drop's hot-spot rule is met only by listing squares, and review row L8
-is fixed only in part, both listed below. Its first released layout, C2 (commit 9f41eda), missed the workload saving
-and is kept in the records. Releases 1.0 and 1.1 stay signed off, and their final DEFs rebuild to the committed sums.
-All three releases then passed their full sign-off and own checks from one clean clone of commit bea1a2b into an
-empty build folder: `make signoff` built the three layouts to 5311168f, 5d35b675 and 7d5c2e3e in 8 minutes, and its
-release 1.2 part printed `SIGNOFF PASS tfe-lp: 32 passed` (record 18 of 18, clock power 61.42 mW) with all release
-1.2 own checks passed (`runs/r12/make_signoff_clean_release_1_2.txt`). Its side-by-side start (SIGNOFF_SIDE=2) ran
-the machine down to 1.8 GB free in 20 minutes, so release 1.0's part was stopped and the same script then ran
-releases 1.0 and 1.1 in that clone one after another, each starting as the previous sign-off run ended: `SIGNOFF
-PASS tfe: 31 passed`, own checks 0 failed, and `SIGNOFF PASS tfe-eco: 32 passed`, record 18 of 18, ECO own checks
-0 failed (`runs/r12/make_signoff_clean_release_1_0.txt` and `..._1_1.txt`; run r12, section 10).
-`.ci/run` (`make ci`) from a clean clone of commit 921c12c, with an empty build
-folder, an empty HOME and an environment cleared to PATH, PDK_ROOT, PYTHON_EXE, FLOW_HOME and CI, found 63 GB free,
-passed all 28 of its steps in 42 minutes at 8 threads and rebuilt the three final DEFs to 5311168f, 5d35b675 and
-7d5c2e3e. The figures below come from the commits named with them. The sign-off
-command's corrected 'closing' help asks for a block's Liberty view of each corner from a session of its own and from
-constraints without port drivers; `make views` does both, and the clean run's fast view of release 1.2 gives
-clk_core to res_data 0.798 ns against the slow view's 2.180 (run r12, section 10).
+Release 1.3 (run r13, `runs/r13_inuse_measure.rst`) is the delivered release: layout D4, whose final DEF has the MD5
+sum f2d03c96, built from commit ea14631 on. It mends the in-use noise measurement, with which releases 1.1 and 1.2
+hopped away from a quiet sense frequency under a steady excitation, and keeps release 1.2's footprint, pins, register
+map and low-power clock network. Its full sign-off run (`make signoff-lp SIGNOFF_OPTIONS=--record`, commit d76eddb)
+printed SIGNOFF PASS with 31 checks passed and renewed its record; an earlier `--release` run of the same layout
+passed every check but the record, one of whose figures the new netlist had changed, and the release run was not
+repeated. Its own checks passed, the workload saving of 5.27% among them, except `make lef-footprint`, which fails on
+three supply segments of the abstract and is listed in `signoff/pending`, so release 1.3 is not fully signed off.
+Releases 1.0, 1.1 and 1.2 stay signed off as before; the final DEFs of releases 1.0 and 1.1 rebuild to their committed
+sums at this commit, and release 1.2's layout C14 (7d5c2e3e) rebuilds at commit 86fcb7c, the last commit whose
+low-power flow lays out release 1.1's netlist. The limits and open items are listed under release 1.3 below. `.ci/run`
+(`make ci`) from a clean clone of commit d76eddb, with an empty build folder, an empty HOME, an environment cleared to
+PATH, PDK_ROOT, PYTHON_EXE, FLOW_HOME and CI and 6 threads, passed all 33 of its steps in 57 minutes, with release
+1.3's function checks, excitation runs, landing check on its own constraints, final DEF sum f2d03c96 and equivalence
+among them. The figures below come from the commits and runs named with them.
+
+## Release 1.3
+
+Release 1.3 changes how the candidate in use is measured (the interface specification, sections 4.3, 4.6 and 4.8;
+plan review rows N1 to N9 in section 6 of `doc/design_review.rst`). The mixer of the candidate in use takes the sense
+phase plus a pair offset, which cancels the part of a steady excitation at twice the sense frequency for every
+channel, and its entries wait for the templates to settle: 2^(k+4) clean line starts after priming, BIST, a hop, a
+change of the step, LEARN_SHIFT or LISTEN_LINES, or a line-sync error. Under a steady excitation that follows
+exc_phase from the lock, at the reset values with HOP_EN and 20 LSB rms of noise, releases 1.1 and 1.2 hopped at the
+first decision (score in use 5,245 against 38 with the excitation copied at priming, 2,385 against 176 from the part
+at twice the frequency), and release 1.3 holds (50 against 49 and 54 against 197), at LISTEN_MIXERS 1 and 6 (bench
+runs `excite_lock` and `excite_primed`, `make lp-excite`). Ports, pins and their order, outline, supply taps and the
+register map with its reset values are release 1.2's.
+
+The RTL, model and bench changes are patches (`eco/inuse_measure.patch`, `eco/inuse_bench.patch`) applied after
+release 1.1's to a copy in `build/tfe-lp/src`, which is synthesized in `build/tfe-lp` and laid out by release 1.2's
+low-power flow with three routed repair rounds, 62% of Metal2's tracks at global route and congestion reports that
+hold only their own route's markers (run r13, section 4). `make release-defs` holds its final DEF to f2d03c96, and the
+landing check of CI (`make lp-check-route`) times it with its own constraints, the clk_cfg skew terms included.
+
+`signoff run signoff/tfe_lp.toml --record`, started by `make signoff-lp` on commit d76eddb, printed
+
+    SIGNOFF PASS tfe-lp: 31 passed; not applicable: rebuilt, levels, record
+
+with the clock power goal met at 60.96 mW and the `[frozen]` check holding release 1.0's pins, pin order and outline
+(`runs/r13/signoff_record.txt`). The fault of the configuration, release 1.0's decision in release 1.3's hop
+controller, failed the steady run, and the mutants caught 90% of all and 95% of the control mutants. The bench's
+twelve runs take 81 s, against the command's aim of 40 s, since the runs that wait for full histories now wait for
+the settle time too.
+
+![release 1.3 layout by placement region](runs/r13/layout.png)
+
+The picture is release 1.3's layout by placement region (`make lp-images`; `runs/r13/clock_tree.png` and
+`runs/r13/congestion.png` give its clk_core tree and its global-route congestion, `runs/r13/ir_vdd.png` and
+`ir_vss.png` its drop maps). The west spine is 220 um wide, 20 um wider than in the other releases.
+
+Releases 1.2 and 1.3 side by side (sign-off figures unless marked; release 1.2 from run r12, layout C14, release
+1.3 from run r13, layout D4):
+
+| figure | release 1.2 | release 1.3 |
+|---|---|---|
+| setup, slow corner, max RC (aim +50 ps) | +0.105 ns | +0.162 ns |
+| hold, fast corner, min RC (aim +20 ps) | +0.066 ns | +0.068 ns |
+| clock network power on the virus (goal at most 61.8 mW) | 61.42 mW | 60.96 mW |
+| power on the virus | 276.23 mW | 277.89 mW |
+| workload power, power ratio run (at least 5% below release 1.1's 155.98 mW) | 147.96 mW, 5.14% | 147.76 mW, 5.27% |
+| clock skew (the command's) | 0.34 ns | 0.27 ns |
+| mean clk_core register insertion, slow and fast (layout clock check) | 2.156, 0.948 ns | 2.118, 0.901 ns |
+| macro clock advance at the slow corner (0.3 to 0.9 ns) | 0.404 to 0.679 ns | 0.336 to 0.665 ns |
+| utilization after tree and repair (bound 68.5%) | 67.75% | 67.87% |
+| static drop at the virus power | | 11.49 mV (0.96%) |
+| drop at 1.25 times the virus, VDD and VSS (limit 24 mV) | 13.67, 14.36 mV | 13.95, 14.36 mV |
+| hot squares over 1 mV above their row's median | 12, listed | 15, listed |
+| cells after synthesis | 110,683 | 112,604 |
+| placed cells without fill | 138,320 | 138,900 |
+| mutants caught, all and control | | 90%, 95% |
+| Liberty clk_core to res_data, slow and fast | 2.180, 0.798 ns | 2.155, 0.791 ns |
+
+What is open in release 1.3:
+
+- Two inputs still read as noise in the in-use entries although they leave the sense sums alone (review rows N1
+  and N2, the interface specification, section 4.8). The excitation's own spurs from the 8-bit exc_phase made the
+  block hop in the review's model from 1,000 LSB in 4-line windows and from 700 LSB in 8-line windows against 20 LSB
+  rms of white noise; and a narrowband interferer of 7 to 20 LSB a few kHz beside f plus or minus an odd multiple of
+  160 MHz / 2D made it hop where releases 1.1 and 1.2 held to 30 LSB. These figures rest on the model, one noise seed
+  each; no bench run covers them.
+- The excitation runs stay outside the sign-off command's bench, whose twelve runs are the limit; `make lp-excite`
+  runs them in CI and in the own checks, and `make lp-excite-fault` shows each of them failing on the rule of
+  releases 1.1 and 1.2. The settle time lengthens the bench's hop, steady and detect runs, and its twelve runs took
+  81 s in the sign-off run against the command's aim of 40 s.
+- smp_valid gaps that differ between the two samples of a pair, or between two in-use windows, still leave part of the
+  excitation in an entry; no run covers them.
+- `make lef-footprint` fails: the abstract's VDD pin differs from release 1.0's in 3 of the 5 segments of the
+  southernmost TopMetal2 cross strap, each with one end 50 um further east. The floorplan sizes the west spine from
+  its planned cells, and the larger hop controller widened it from 200 to 220 um, which moves every macro column 14
+  to 22 um east and the grid's cuts with them. The taps, signal pins, their order and the outline are release
+  1.0's, and the sign-off command's frozen check passes. Holding the spine at 200 um (layout D5) congested it and
+  missed setup by 3.0 ns. The miss stands in `signoff/pending`.
+- Review row L8 is fixed only in part, as in release 1.2: 26 of the 41 cfg outputs are driven by a hold cell (24 in
+  release 1.2's C14).
+- The drop's hot-spot rule is met only by listing, as in release 1.2: 15 squares stand 1.02 to 1.56 mV over their
+  row's median (`runs/r13/ir_table.rst`), all with at least 9.6 mV of the 24 mV limit left; the layout has no local
+  straps.
+- The clock power stands 0.84 mW under its goal and the workload 0.43 mW inside its bound.
+- Layouts D1 to D3 of run r13 ran from uncommitted sources on commit 389f288; their logs were read for the record and
+  are not kept.
 
 ## Release 1.2
 
 Release 1.2 is a new layout of release 1.1's netlist with the footprint of release 1.0, made to recover power and
-area from the clock network (run r12, `runs/r12_clock_tree.rst`; plan and budget in section 10 of `doc/plan.rst`,
+area from the clock network; it rebuilds at commit 86fcb7c, since the same flow now lays out release 1.3 (run r12, `runs/r12_clock_tree.rst`; plan and budget in section 10 of `doc/plan.rst`,
 review rows L1 to L17 in section 5 of `doc/design_review.rst`). Function, ports, pins and their order, outline,
-supply taps and register map are release 1.1's. `make lp-finish` lays out `build/tfe-eco/synth.v` in
-`build/tfe-lp` through release 1.0's stage files with `flow/lp_settings.tcl`, its own procedures
+supply taps and register map are release 1.1's. At commit 86fcb7c, `make lp-finish` lays out
+`build/tfe-eco/synth.v` in `build/tfe-lp` through release 1.0's stage files with `flow/lp_settings.tcl`, its own procedures
 (`flow/lp_setup.tcl`), its own clock stage (`flow/lp_clock.tcl`) and its own edits in the routed repair
 (`flow/lp_eco.tcl`): clock leaves filled towards the kit's fanout limit of 8 within 150 um, register clock slew up
 to 0.18 ns at the slow corner, macro clock taps that refuse a full net and are measured again until they stand 0.3
@@ -264,7 +344,7 @@ Known weaknesses of release 1.0:
 | `scripts/` | checks, pictures, IR maps, the views manifest |
 | `tools/` | everything that names the tools; see `tools/README.rst` |
 | `signoff/` | sign-off configurations of both releases and the locked limits |
-| `eco/` | release 1.1's patches to the RTL, model and bench, and its fault |
+| `eco/` | the patches of releases 1.1 and 1.3 to the RTL, model and bench, and their faults |
 | `doc/` | interface specification, plan, review table, verification, integration datasheet |
 | `runs/` | table of runs and the records of those that decided something |
 
@@ -280,14 +360,16 @@ elsewhere.
     make finish views     # GDS, the hand-off views with the virus activity and the manifest
     make check-floorplan  # floorplan, scan and layer targets on the placed design
     make signoff          # the three layouts in turn, then the full sign-off run and every own check of
-                          # releases 1.0, 1.1 and 1.2 (signoff-tfe, signoff-eco, signoff-lp)
-    make signoff-lp       # release 1.2 alone: release 1.0's layout first, the earlier DEFs' sums, its sign-off
+                          # releases 1.0, 1.1 and 1.3 (signoff-tfe, signoff-eco, signoff-lp)
+    make signoff-lp       # release 1.3 alone: release 1.0's layout first, the final DEFs' sums, its sign-off
                           # run and its own checks (signoff-tfe and signoff-eco likewise for 1.0 and 1.1)
-    make lp-finish        # release 1.2: release 1.1's netlist laid out anew in build/tfe-lp
-    make lp-own-checks    # the own checks on release 1.2's layout, after its sign-off run
-    make lp-images        # release 1.2's pictures, its congestion map with its own layer adjustments
-    make release-defs     # releases 1.0 and 1.1 rebuilt to their committed final DEF sums
-    make lp-clock-power   # clock network power of a release 1.2 stage, by tree part, on both activities
+    make lp-finish        # release 1.3: its patched sources synthesized and laid out in build/tfe-lp
+    make lp-check-route   # release 1.3's landing check with its own settings and constraints
+    make lp-excite        # the steady excitation runs at LISTEN_MIXERS 1 and 6 (lp-excite-fault: their faults)
+    make lp-own-checks    # the own checks on release 1.3's layout, after its sign-off run
+    make lp-images        # release 1.3's pictures, its congestion map with its own layer adjustments
+    make release-defs     # releases 1.0, 1.1 and 1.3 rebuilt to their committed final DEF sums
+    make lp-clock-power   # clock network power of a release 1.3 stage, by tree part, on both activities
     make clock-measure    # clock network figures of a routed layout (MEASURE_BUILD, release 1.1's by default)
     make eco-finish       # release 1.1: patched sources, their synthesis and the ECO on release 1.0's layout
     make eco-own-checks   # the own checks on the ECO's layout, after its sign-off run
@@ -299,21 +381,23 @@ The test command is
 
     make ci
 
-which runs the sign-off command's lock, design, bench, mutant and coverage checks for both releases (release 1.1's on
-its patched copy), the four-state reset check, the model's candidate schedule and the formal proofs of the two
-surviving mutants with their fault run, then the full flow to GDS with its landing check (router violations,
+which runs the sign-off command's lock, design, bench, mutant and coverage checks for releases 1.0, 1.1 and 1.3
+(releases 1.1 and 1.3 on their patched copies), release 1.3's excitation runs at LISTEN_MIXERS 1 and 6 and its
+four-state reset check, release 1.0's four-state reset check, the model's candidate schedule and the formal proofs of
+the two surviving mutants with their fault run, then the full flow to GDS with its landing check (router violations,
 global-route overflow and slack on extracted wires), the floorplan check and the early sign-off run, then release
-1.1's ECO stage with its frozen-table and route checks and the command's frozen check, then the sums of release
-1.0's and 1.1's final DEFs with their fault, release 1.2's layout with its route checks and the command's frozen
-check on it, and then the own checks of
+1.1's ECO stage with its frozen-table and route checks and the command's frozen check, then release 1.3's layout with
+its landing check on its own constraints, the sums of the three final DEFs with their fault, the equivalence of
+release 1.3's final netlist with its RTL and the command's frozen check on it, and then the own checks of
 release 1.0's final layout: equivalence, scan shift with its cut-chain fault, gate-level BIST, layout and clock-tree
 figures, and the hand-off views with their check. `make signoff` builds the three layouts and then runs the full
 sign-off command and all own checks of release 1.0 (`make signoff-tfe`, `make own-checks`), release 1.1 (`make
-signoff-eco`) and release 1.2 (`make signoff-lp`), one after the other, each with a log in `build/`; with
+signoff-eco`) and release 1.3 (`make signoff-lp`), one after the other, each with a log in `build/`; with
 SIGNOFF_SIDE=N up to N run at once, each with SIGNOFF_SIDE_JOBS jobs (default 4), and the next starts when one
 ends. The own checks add the virus-to-workload power ratio on the final netlist, the
-IR maps with their fault run, and for release 1.2 the LEF comparison with release 1.0's, the clock network figures
-and the workload saving against release 1.1. The power ratio's gate-level build and runs take about twenty minutes
+IR maps with their fault run, and for release 1.3 the landing check, the excitation runs and their faults, the
+four-state reset check, the LEF comparison with release 1.0's, the clock network figures and the workload saving
+against release 1.1. The power ratio's gate-level build and runs take about twenty minutes
 a release, so CI leaves them out, and the full sign-off runs and own checks are left to `make signoff`. On this
 machine (15 cores, 47 GB) release 1.0's `make signoff-tfe` took 104 minutes at 8 threads and release 1.2's record
 run 71 minutes at 6 jobs, and a full run uses up to about 30 GB: two side by side with other work ran out of memory
