@@ -8,7 +8,7 @@
 
 # ---------------- Congestion reports
 # A global route keeps the congestion markers of the routes before it and
-# writes them into its own report as well (the router warns GRT-1279), so
+# writes them into its own report as well (the router warns of it), so
 # the routed repair's last round reported an edge that only its first
 # round had left over (run r13, layout D3). Each route that writes a
 # report starts without markers.

@@ -102,7 +102,7 @@ Metal2's adjusted capacity on one to three tile edges after their repairs, each 
 keeps 62% of its tracks. The placer does not read the adjustment, so D3's placement is D2's.
 
 D3's last report still named one edge. The router's log said why: the global route of the second and third rounds
-stored no congestion marker, and the marker in the report came from the first round (its warning GRT-1279). Each
+stored no congestion marker, and the marker in the report came from the first round, as its warning said. Each
 global route that writes a report now starts without markers (``flow/lp_setup.tcl``); D3 built again with it gave the
 same final DEF and empty reports. The earlier trials' counts of one to three edges may include such stale markers.
 
@@ -144,8 +144,8 @@ verdict lines.
 6. Own checks
 =============
 
-The own checks of ``make signoff-lp`` ran after the record run, on the same layout; all passed but one. The
-following table gives their results.
+The own checks of ``make signoff-lp`` ran after the record run, on the same layout, and ended with ``release 1.3
+own checks: 1 failed``, the LEF footprint. The following table gives their results.
 
 =======================  ==================================================================================
 check                    result
@@ -169,6 +169,9 @@ lp-excite and fault      both runs pass at LISTEN_MIXERS 1 and 6; without the pa
                          without settling excite_lock hops
 lef-footprint and fault  fails on the VDD pin (section 4); the fault run fails on its moved shape as it must
 lp-workload-saving       147.76 mW against release 1.1's 155.98 mW, 5.27% below (bound 5%)
+clock-measure            4,309 clock cells, 1,208 ahead of the clk_core gates and 2,758 behind them, 1,390
+                         hold buffers; 60.96 mW of clock power at sign-off traced cell by cell
+                         (``runs/r13/clock_measure_release_1_3.txt``)
 =======================  ==================================================================================
 
 

@@ -83,6 +83,8 @@ Releases 1.2 and 1.3 side by side (sign-off figures unless marked; release 1.2 f
 | static drop at the virus power | | 11.49 mV (0.96%) |
 | drop at 1.25 times the virus, VDD and VSS (limit 24 mV) | 13.67, 14.36 mV | 13.95, 14.36 mV |
 | hot squares over 1 mV above their row's median | 12, listed | 15, listed |
+| clk_core tree buffers ahead of and behind the gates | 1,217 and 2,963 | 1,208 and 2,758 |
+| hold buffers | 1,724 | 1,390 |
 | cells after synthesis | 110,683 | 112,604 |
 | placed cells without fill | 138,320 | 138,900 |
 | mutants caught, all and control | | 90%, 95% |
