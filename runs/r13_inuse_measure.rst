@@ -139,7 +139,9 @@ The figures of both runs are the same layout's: setup +0.162 ns at the slow corn
 drop at the virus power, 112,604 cells after synthesis, 138,900 placed and 67.87% utilization. The bench's twelve runs
 took 81 s together, over the command's aim of 40 s; the mutants caught 90% of all and 95% of the control mutants, and
 the fault of release 1.0's decision failed the steady run. ``runs/r13/signoff_record.txt`` holds the record run's
-verdict lines.
+verdict lines. After the record was committed, ``signoff run signoff/tfe_lp.toml --release`` on commit c941f53, in
+the same build, printed ``SIGNOFF PASS tfe-lp: 32 passed; not applicable: rebuilt, levels`` with the record holding 18
+of 18 figures (``runs/r13/signoff_release.txt``).
 
 6. Own checks
 =============
@@ -178,8 +180,7 @@ clock-measure            4,309 clock cells, 1,208 ahead of the clk_core gates an
 7. What was not checked
 =======================
 
-The release run (``--release``) was not repeated after the record was renewed, so release 1.3 is signed off by the
-record run's SIGNOFF PASS and the earlier release run's 31 passed checks. The review's limits (rows N1 and N2) rest on
+The review's limits (rows N1 and N2) rest on
 its model with one noise seed each, and no bench run covers excitations above 800 LSB, interferers on the pair's side
 lines, smp_valid gaps or register changes with HOP_EN set. The logs of D1 to D3 and D5 were read for this record and
 are not kept.

@@ -20,16 +20,18 @@ sum f2d03c96, built from commit ea14631 on. It mends the in-use noise measuremen
 hopped away from a quiet sense frequency under a steady excitation, and keeps release 1.2's footprint, pins, register
 map and low-power clock network. Its full sign-off run (`make signoff-lp SIGNOFF_OPTIONS=--record`, commit d76eddb)
 printed SIGNOFF PASS with 31 checks passed and renewed its record; an earlier `--release` run of the same layout
-passed every check but the record, one of whose figures the new netlist had changed, and the release run was not
-repeated. Its own checks passed, the workload saving of 5.27% among them, except `make lef-footprint`, which fails on
-three supply segments of the abstract and is listed in `signoff/pending`, so release 1.3 is not fully signed off.
-Releases 1.0, 1.1 and 1.2 stay signed off as before; the final DEFs of releases 1.0 and 1.1 rebuild to their committed
-sums at this commit, and release 1.2's layout C14 (7d5c2e3e) rebuilds at commit 86fcb7c, the last commit whose
-low-power flow lays out release 1.1's netlist. The limits and open items are listed under release 1.3 below. `.ci/run`
-(`make ci`) from a clean clone of commit d76eddb, with an empty build folder, an empty HOME, an environment cleared to
-PATH, PDK_ROOT, PYTHON_EXE, FLOW_HOME and CI and 6 threads, passed all 33 of its steps in 57 minutes, with release
-1.3's function checks, excitation runs, landing check on its own constraints, final DEF sum f2d03c96 and equivalence
-among them. The figures below come from the commits and runs named with them.
+passed every check but the record, one of whose figures the new netlist had changed. Its release run (`--release`) on
+commit c941f53 then printed SIGNOFF PASS with 32 checks passed, nothing open among the command's checks and the record
+holding 18 of 18 figures (`runs/r13/signoff_release.txt`). Its own checks passed, the workload saving of 5.27% among
+them, except `make lef-footprint`, which fails on three supply segments of the abstract and is listed in
+`signoff/pending`, so release 1.3 is not fully signed off. Releases 1.0, 1.1 and 1.2 stay signed off as before; the
+final DEFs of releases 1.0 and 1.1 rebuild to their committed sums at this commit, and release 1.2's layout C14
+(7d5c2e3e) rebuilds at commit 86fcb7c, the last commit whose low-power flow lays out release 1.1's netlist. The limits
+and open items are listed under release 1.3 below. `.ci/run` (`make ci`) from a clean clone of commit d76eddb, with an
+empty build folder, an empty HOME, an environment cleared to PATH, PDK_ROOT, PYTHON_EXE, FLOW_HOME and CI and 6
+threads, passed all 33 of its steps in 57 minutes, with release 1.3's function checks, excitation runs, landing check
+on its own constraints, final DEF sum f2d03c96 and equivalence among them. The figures below come from the commits and
+runs named with them.
 
 ## Release 1.3
 
@@ -55,7 +57,12 @@ landing check of CI (`make lp-check-route`) times it with its own constraints, t
     SIGNOFF PASS tfe-lp: 31 passed; not applicable: rebuilt, levels, record
 
 with the clock power goal met at 60.96 mW and the `[frozen]` check holding release 1.0's pins, pin order and outline
-(`runs/r13/signoff_record.txt`). The fault of the configuration, release 1.0's decision in release 1.3's hop
+(`runs/r13/signoff_record.txt`). `signoff run signoff/tfe_lp.toml --release` on commit c941f53, in the same build,
+then printed
+
+    SIGNOFF PASS tfe-lp: 32 passed; not applicable: rebuilt, levels
+
+with the record holding 18 of 18 figures (`runs/r13/signoff_release.txt`). The fault of the configuration, release 1.0's decision in release 1.3's hop
 controller, failed the steady run, and the mutants caught 90% of all and 95% of the control mutants. The bench's
 twelve runs take 81 s, against the command's aim of 40 s, since the runs that wait for full histories now wait for
 the settle time too.
