@@ -300,13 +300,15 @@ power as any other mixer's. Of noise at the candidate's own frequency they take 
 and the rest of their response lies at f + and - odd multiples of 160 MHz / 2D. The choice of s keeps the share at
 0.5 or more, except for steps within 2^13 of a multiple of 2^19 (within 78 kHz of 0 or of 5 MHz).
 
-The entries of the candidate in use also wait for the templates to settle. A settle count is cleared in every cycle
-in which a bank is not primed, a hop takes effect, the step of the candidate in use changes at the lock or at a frame
-start, the shadow copy of LEARN_SHIFT or LISTEN_LINES changes, or a line start has a line-sync error. Every other line
-start adds one, up to 2^(k+4), with k from the LEARN_SHIFT in effect before that line start's shadow copy. A listen
-window is settled if the count had reached 2^(k+4) before its first cycle and that cycle does not clear the count. A
-change of LEARN_SHIFT or LISTEN_LINES taken at a frame start also leaves the window that the frame start opens
-unsettled. In 2^(k+4) lines a copy of the excitation fades by about e^-16, below the noise of any 12-bit excitation.
+The entries of the candidate in use also wait for the templates to settle. A settle count is cleared in every cycle in
+which a bank is not primed, a hop takes effect, the step of the candidate in use changes at the lock or at a frame
+start, the shadow copy of LEARN_SHIFT or LISTEN_LINES changes, or a line start has a line-sync error. Whatever clears
+the settle count also drops the previous sums (I', Q') of the candidate in use, described below. Each line start that
+does not clear the count adds one, up to 2^(k+4), with k from the LEARN_SHIFT in effect before that line start's
+shadow copy. A listen window is settled if the count had reached 2^(k+4) before its first cycle and that cycle does
+not clear the count. A change of LEARN_SHIFT or LISTEN_LINES taken at a frame start also leaves the window that the
+frame start opens unsettled. In 2^(k+4) lines a copy of the excitation fades by about e^-16, below the noise of any
+12-bit excitation.
 
 The power of a sum pair (X, Y) is
 
@@ -338,12 +340,13 @@ and a core reset before then may leave the entries unwritten.
 4.8 Hop controller
 ------------------
 
-A ranking pass starts at position 64 of every line and reads all 240 entries of every lane. A line start before it
-ends discards it. Without SPECTRUM reads a pass ends at position 315. Each read of SPECTRUM[0] to [239] that
-reaches the stores while the pass reads them delays the end by one cycle, up to position 334 with reads back to back.
-Each spectrum store returns the larger entry of its lane pair (lanes 2p and 2p + 1) for each address that the pass
-reads, and this pair value v(k, h, p) is what the pass sees of entry h of candidate k. The pass computes, with the
-register values in effect during it:
+A ranking pass starts at position 64 of every line and reads all 240 entries of every lane. It reads the ten entries
+of candidate 0 first, then those of candidate 1 and so on, one a cycle while no write or AXI4-Lite read holds the
+store (section 8). A line start before it ends discards it. Without SPECTRUM reads a pass ends at position 315. Each
+read of SPECTRUM[0] to [239] that reaches the stores while the pass reads them delays the end by one cycle, up to
+position 334 with reads back to back. Each spectrum store returns the larger entry of its lane pair (lanes 2p and
+2p + 1) for each address that the pass reads, and this pair value v(k, h, p) is what the pass sees of entry h of
+candidate k. The pass computes, with the register values in effect during it:
 
 =================  ==============================================================================================
 quantity           value
