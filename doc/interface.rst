@@ -340,7 +340,7 @@ and a core reset before then may leave the entries unwritten.
 4.8 Hop controller
 ------------------
 
-A ranking pass starts at position 64 of every line and reads all 240 entries of every lane. It reads the ten entries
+A ranking pass starts at position 67 of every line and reads all 240 entries of every lane. It reads the ten entries
 of candidate 0 first, then those of candidate 1 and so on, one a cycle while no write or AXI4-Lite read holds the
 store (section 8). A line start before it ends discards it. Without SPECTRUM reads a pass ends at position 315. Each
 read of SPECTRUM[0] to [239] that reaches the stores while the pass reads them delays the end by one cycle, up to

@@ -116,7 +116,9 @@ sense windows           staggered window starts, line counts, invalid and stradd
                         sense words, lane arbitration
 listen windows          schedule for any mixer count, the in-use mixer on the sense oscillator, power, history with
                         pointers and counts, previous in-use sums
-hop controller          ranking pass from position 64, excluded bands, hop at a frame start
+hop controller          ranking pass, excluded bands, hop at a frame start. The block's pass reads from position 67
+                        (interface specification, section 4.8); the model decides the whole pass at position 64,
+                        with the CAND_STEP values of that cycle
 BIST                    flags, history and previous sums held clear, windows discarded, memories zero after March C-
 ======================  ===========================================================================================
 
