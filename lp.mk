@@ -69,7 +69,7 @@ $(eval $(call lp_stamp,cts,$(LP_BUILD)/place.odb flow/lp_clock.tcl $(LP_COMMON),
 $(eval $(call lp_stamp,groute,$(LP_BUILD)/cts.odb flow/groute.tcl $(LP_COMMON),THREADS=$(THREADS)))
 $(eval $(call lp_stamp,route,$(LP_BUILD)/groute.odb flow/droute.tcl $(LP_COMMON),THREADS=$(THREADS)))
 $(eval $(call lp_stamp,eco,$(LP_BUILD)/route.odb flow/eco.tcl flow/lp_eco.tcl $(LP_COMMON),THREADS=$(THREADS)))
-$(eval $(call lp_stamp,final,$(LP_BUILD)/eco.odb flow/fill.tcl $(LP_COMMON),THREADS=$(THREADS)))
+$(eval $(call lp_stamp,final,$(LP_BUILD)/eco.odb flow/fill.tcl flow/lp_bus.tcl $(LP_COMMON),THREADS=$(THREADS)))
 $(eval $(call lp_stamp,gds,$(LP_BUILD)/final.def flow/gds_merge.py,$(FLOW_GDS)))
 
 $(LP_BUILD)/floorplan.odb: $(LP_STAMPS)/floorplan.sum
@@ -90,8 +90,13 @@ $(LP_BUILD)/route.odb: $(LP_STAMPS)/route.sum
 $(LP_BUILD)/eco.odb: $(LP_STAMPS)/eco.sum
 	$(call lp_stage,eco,eco)
 
+# The fill stage's database is kept as fill.odb, and the supply bus's
+# stage (flow/lp_bus.tcl) writes the final one from it.
 $(LP_BUILD)/final.odb: $(LP_STAMPS)/final.sum
+	@rm -f $(LP_BUILD)/final.odb $(LP_BUILD)/final.def
 	$(call lp_stage,fill,fill)
+	@mv $(LP_BUILD)/final.odb $(LP_BUILD)/fill.odb && mv $(LP_BUILD)/final.def $(LP_BUILD)/fill.def
+	$(call lp_stage,lp_bus,bus)
 
 $(LP_BUILD)/final.gds: $(LP_STAMPS)/gds.sum
 	FLOW_BUILD=$(LP_BUILD) $(PYTHON_EXE) flow/gds_merge.py > $(LP_BUILD)/logs/gds.log 2>&1 \

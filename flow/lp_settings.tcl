@@ -15,6 +15,15 @@ set flow_sdc           constraints/lp/tfe_flow.sdc
 # listed in the run's drop table instead.
 set local_straps {}
 
+# The two TopMetal2 bus straps along the north edge stand 5 um apart in
+# the final layout, the kit's space beside a line wider than 5 um over a
+# run of more than 50 um (rule TM2.bR). The floorplan's grid keeps
+# bus_spacing (4 um, flow/settings.tcl), and flow/lp_bus.tcl moves the
+# southern (VSS) strap south on the filled database; a grid built at 5 um
+# from the floorplan on gave another placement, which overflowed at global
+# route (run r14, layout E1).
+set bus_space_final    5.0
+
 # ---------------- Clock tree
 set cts_buffers        {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer    sg13g2_buf_16
