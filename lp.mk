@@ -25,7 +25,7 @@ LP_MAKE      = $(MAKE) --no-print-directory BUILD=$(LP_BUILD) RTL_FILES="$(LP_RT
                $(addprefix -o $(LP_BUILD)/,$(LP_MADE))
 
 .PHONY: lp-sources lp-synth lp-excite lp-excite-fault lp-equivalence lp-xcheck lp-images lp-floorplan lp-place lp-cts lp-groute lp-route lp-eco lp-finish lp-clock-power release-defs release-defs-fault \
-        lef-footprint lef-footprint-fault clock-measure lp-workload-saving \
+        lef-footprint lef-footprint-fault lp-topmetal2 lp-topmetal2-fault clock-measure lp-workload-saving \
         lp-check-route lp-views lp-own-checks signoff-lp
 
 ifneq ($(BUILD),$(LP_BUILD))
@@ -179,6 +179,28 @@ lef-footprint-fault: $(VIEWS)/tfe_top.gds
 	@grep -q "^LEF FOOTPRINT FAIL: macro differences 0, pins changed 1 (VDD), removed 0, added 0," $(LEF_FAULT)/result.txt \
 	    || { echo "lef-footprint-fault: the run did not fail on the moved VDD shape alone"; exit 1; }
 
+# ---------------- Space beside the wide TopMetal2 lines
+# The own deck rules/topmetal2.drc, which the sign-off command also runs
+# from [decks] of signoff/tfe_lp.toml, on release 1.3's GDS. The fault
+# widens the southern bus strap by 1 um to the north, back to a gap of
+# 4 um, and must give one marker in the middle of the gap.
+TM2_CHECK = $(LP_BUILD)/checks/topmetal2
+TM2_RULES = $(PYTHON_EXE) scripts/own_rules.py check --deck rules/topmetal2.drc --rule TM2.bR --top $(TOP)
+
+lp-topmetal2: lp-finish
+	@$(TM2_RULES) --gds $(LP_BUILD)/final.gds --report $(TM2_CHECK)/final.lyrdb
+
+lp-topmetal2-fault: lp-finish
+	@mkdir -p $(TM2_CHECK)
+	@$(PYTHON_EXE) scripts/own_rules.py widen --gds $(LP_BUILD)/final.gds --top $(TOP) --layer 134/0 \
+	    --box 10.08 1871.68 2770.56 1872.68 --out $(TM2_CHECK)/fault.gds
+	@if $(TM2_RULES) --gds $(TM2_CHECK)/fault.gds --report $(TM2_CHECK)/fault.lyrdb > $(TM2_CHECK)/fault.txt; then \
+	    cat $(TM2_CHECK)/fault.txt; echo "lp-topmetal2-fault: the 4 um gap passed"; exit 1; fi
+	@cat $(TM2_CHECK)/fault.txt
+	@grep -q "^OWN RULES FAIL: fault.gds, deck topmetal2, rules TM2.bR, 1 marker: TM2.bR 1$$" $(TM2_CHECK)/fault.txt \
+	    && grep -q "^  TM2.bR at (1390.32, 1874.68):" $(TM2_CHECK)/fault.txt \
+	    || { echo "lp-topmetal2-fault: the run did not fail on the bus gap alone"; exit 1; }
+
 # ---------------- Clock network figures of a routed layout
 # Tree parts, sink loads, leaves, gates with their workload share,
 # insertion by corner and hold buffers, from the final netlist with the
@@ -240,7 +262,8 @@ lp-own-checks: lp-views
 	        FLOW_CHECK_UTILIZATION_ABOVE=0.055 IR_SETTINGS=$(LP_SETTINGS) \
 	        || { echo "own check failed on release 1.3: $$check"; failed=$$((failed + 1)); }; \
 	done; \
-	for check in lp-check-route lp-xcheck lp-excite lp-excite-fault lef-footprint lef-footprint-fault lp-workload-saving; do \
+	for check in lp-check-route lp-xcheck lp-excite lp-excite-fault lef-footprint lef-footprint-fault lp-topmetal2 lp-topmetal2-fault \
+	             lp-workload-saving; do \
 	    $(MAKE) --no-print-directory $$check || { echo "own check failed on release 1.3: $$check"; failed=$$((failed + 1)); }; \
 	done; \
 	$(MAKE) --no-print-directory clock-measure MEASURE_BUILD=$(LP_BUILD) \

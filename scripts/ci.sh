@@ -92,6 +92,8 @@ step sign-off-eco-frozen signoff_step build/ci_frozen_eco.log \
 # ---------------- Layout of release 1.3, the delivered release
 step lp-layout make lp-finish THREADS="$THREADS"
 step lp-flow-slack make lp-check-route THREADS="$THREADS"
+step lp-topmetal2 make lp-topmetal2 THREADS="$THREADS"
+step lp-topmetal2-fault make lp-topmetal2-fault THREADS="$THREADS"
 step release-defs make release-defs THREADS="$THREADS"
 step release-defs-fault make release-defs-fault THREADS="$THREADS"
 step lp-equivalence make lp-equivalence THREADS="$THREADS"

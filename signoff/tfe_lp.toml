@@ -22,6 +22,15 @@ keep   = ["pins", "pin_order", "outline"]
 reason = "release 1.3 is a new layout with release 1.0's footprint: pins, pin order and outline stay, netlist, placement and routing are new"
 
 # ------------------------------------------------------------------
+# Own rules
+# ------------------------------------------------------------------
+
+# The kit's rule TM2.bR between two lines wider than 5 um as well, which
+# the kit's deck leaves out
+[decks]
+own = ["rules/topmetal2.drc"]
+
+# ------------------------------------------------------------------
 # Clock network power
 # ------------------------------------------------------------------
 
