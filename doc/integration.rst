@@ -104,10 +104,12 @@ TopMetal1   north-south  supply straps of 8 um at 50 um pitch, 4 um at 24 um ove
 TopMetal2   east-west    supply cross straps of 20 um at 140 um pitch, supply bus         0
 ==========  ===========  ===============================================================  =============
 
-The TopMetal2 supply bus is a pair of 20 um straps 4 um apart along the north edge, VDD on the northern one. The
-cross straps below it alternate between VDD and VSS and span the core from x = 10.08 to 2770.56 um. All of them are
-pins of the abstract, 19 shapes of VDD and 14 of VSS, but the drop figures of section 7 hold only for supply that
-enters at the ten taps on the bus.
+The TopMetal2 supply bus is a pair of 20 um straps along the north edge, VDD on the northern one from y = 1876.68 to
+1896.68 um. In release 1.3 the VSS strap lies from 1851.68 to 1871.68 um, 5 um away, as the kit's rule TM2.bR asks
+beside a line wider than 5 um; in releases 1.0 to 1.2 it lies from 1852.68 to 1872.68 um, 4 um away, which breaks that
+rule (section 14). The cross straps below it alternate between VDD and VSS and span the core from x = 10.08 to 2770.56
+um. All of them are pins of the abstract, 19 shapes of VDD and 14 of VSS, but the drop figures of section 7 hold only
+for supply that enters at the ten taps on the bus.
 
 Over the 16 hot spots of the drop that the flow names, every second rail of each net carries a local Metal5 strap
 of 0.6 um, with via stacks down to the rail every 4.8 um. Run r09 has 118 such straps, all at least 20 um from the
@@ -603,7 +605,8 @@ their own manifest; from release 1.3 on the same target writes release 1.3's.
 
 Release 1.3 changes the in-use noise measurement of the hop controller (the interface specification, sections 4.6
 and 4.8) and is laid out anew by release 1.2's low-power flow, with the same footprint (run r13). The changes that the
-chip sees are given in the following table; figures are from layout D4 of run r13, the released one.
+chip sees are given in the following table; figures are from layout D4 of run r13, whose cells, trees and routing
+the released layout, E2 of run r14, keeps.
 
 ================================  ===========================================================================
 item                              release 1.3 against release 1.2
@@ -612,11 +615,12 @@ ports, pin order, outline         unchanged, by the sign-off command's frozen ch
                                   final DEF
 LEF                               the same signal pins and pin shapes, the same ten supply taps and the
                                   same size; 3 of the 5 VDD segments of the southernmost TopMetal2 cross
-                                  strap have one end 50 um further east (``make lef-footprint`` fails on
-                                  them), since
-                                  the west spine is 20 um wider and the grid is cut around the macro
-                                  columns, which lie 14 to 22 um further east; the obstructions are drawn
-                                  from the new routing
+                                  strap have one end 50 um further east, since the west spine is 20 um
+                                  wider and the grid is cut around the macro columns, which lie 14 to 22
+                                  um further east; the VSS strap of the bus lies 1 um further south, from
+                                  y = 1851.68 to 1871.68 um, 5 um from the VDD strap (rule TM2.bR), with
+                                  the VSS taps 1 um north of its centre line (``make lef-footprint``
+                                  fails on both nets); the obstructions are drawn from the new routing
 register map                      unchanged, with every reset value
 hop behaviour                     a steady excitation that follows exc_phase no longer makes the block hop;
                                   the first decision on full histories comes 2^(k+4) lines after priming,

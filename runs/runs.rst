@@ -56,4 +56,6 @@ r13  389f288  route      -0.109    -0.40     +0.065     2         0    D2, amend
 r13  389f288  route      +0.101    0.00      +0.065     0         0    D3, third repair      r13_inuse_measure.rst
 r13  ea14631  route      +0.105    0.00      +0.072     0         0    release 1.3, D4       r13_inuse_measure.rst
 r13  a799079  route      -3.038    not kept  +0.069     208       0    D5, spine 200 um      r13_inuse_measure.rst
+r14  99c181c  route      +0.043    0.00      +0.050     4         0    E1, bus in the grid   r14_topmetal2_space.rst
+r14  b172a22  route      +0.105    0.00      +0.072     0         0    release 1.3, E2       r14_topmetal2_space.rst
 ===  =======  =========  ========  ========  =========  ========  ===  ====================  ===============================

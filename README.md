@@ -15,23 +15,26 @@ cells of the hop controller in the west spine only (`runs/r11/eco_area.png`).
 
 ## Status
 
-Release 1.3 (run r13, `runs/r13_inuse_measure.rst`) is the delivered release: layout D4, whose final DEF has the MD5
-sum f2d03c96, built from commit ea14631 on. It mends the in-use noise measurement, with which releases 1.1 and 1.2
-hopped away from a quiet sense frequency under a steady excitation, and keeps release 1.2's footprint, pins, register
-map and low-power clock network. Its full sign-off run (`make signoff-lp SIGNOFF_OPTIONS=--record`, commit d76eddb)
-printed SIGNOFF PASS with 31 checks passed and renewed its record; an earlier `--release` run of the same layout
-passed every check but the record, one of whose figures the new netlist had changed. Its release run (`--release`) on
-commit c941f53 then printed SIGNOFF PASS with 32 checks passed, nothing open among the command's checks and the record
-holding 18 of 18 figures (`runs/r13/signoff_release.txt`). Its own checks passed, the workload saving of 5.27% among
-them, except `make lef-footprint`, which fails on three supply segments of the abstract and is listed in
-`signoff/pending`, so release 1.3 is not fully signed off. Releases 1.0, 1.1 and 1.2 stay signed off as before; the
-final DEFs of releases 1.0 and 1.1 rebuild to their committed sums at this commit, and release 1.2's layout C14
-(7d5c2e3e) rebuilds at commit 86fcb7c, the last commit whose low-power flow lays out release 1.1's netlist. The limits
-and open items are listed under release 1.3 below. `.ci/run` (`make ci`) from a clean clone of commit d76eddb, with an
-empty build folder, an empty HOME, an environment cleared to PATH, PDK_ROOT, PYTHON_EXE, FLOW_HOME and CI and 6
-threads, passed all 33 of its steps in 57 minutes, with release 1.3's function checks, excitation runs, landing check
-on its own constraints, final DEF sum f2d03c96 and equivalence among them. The figures below come from the commits and
-runs named with them.
+Release 1.3 (runs r13 and r14, `runs/r13_inuse_measure.rst`, `runs/r14_topmetal2_space.rst`) is the delivered
+release: layout E2, whose final DEF has the MD5 sum db98c012, built from commit b172a22 on. It mends the in-use noise
+measurement, with which releases 1.1 and 1.2 hopped away from a quiet sense frequency under a steady excitation, and
+keeps release 1.2's footprint, pins, register map and low-power clock network. E2 is run r13's layout D4 (final DEF
+f2d03c96) with the VSS strap of the TopMetal2 supply bus moved 1 um south by a stage after the fill, so that the bus's
+two 20 um straps stand 5 um apart, as the kit's rule TM2.bR asks beside a line wider than 5 um; D4 had them 4 um
+apart over the core's width, which the sign-off command's drc check, running the kit's deck, did not show. An own
+rule deck, `rules/topmetal2.drc`, finds such a gap; the sign-off command runs it as an own deck, and `make
+lp-topmetal2` and its fault run it in CI. The release run of layout E2 (`signoff run signoff/tfe_lp.toml --release`,
+commit cf0b702) printed SIGNOFF PASS with 32 checks passed, nothing open among the command's checks, the own deck
+among the drc items and the record holding 18 of 18 figures (`runs/r14/signoff_release.txt`). Its own checks passed
+but `make lef-footprint`, which fails on three VDD segments and the VSS bus strap of the abstract and is listed in
+`signoff/pending`, so release 1.3 is not fully signed off. Releases 1.0, 1.1 and 1.2 keep their sign-off runs, but
+their buses keep the 4 um gap, which breaks the kit's rule TM2.bR; they were not laid out again. The final DEFs of
+releases 1.0 and 1.1 rebuild to their committed sums at this commit, and release 1.2's layout C14 (7d5c2e3e) rebuilds
+at commit 86fcb7c, the last commit whose low-power flow lays out release 1.1's netlist. The limits and open items are
+listed under release 1.3 below. `.ci/run` (`make ci`) from a clean clone of commit d76eddb, with an empty build
+folder, an empty HOME, an environment cleared to PATH, PDK_ROOT, PYTHON_EXE, FLOW_HOME and CI and 6 threads, passed
+all 33 of its steps in 57 minutes; CI now has 35 steps, with the own deck's check and its fault, and was not run from
+a clean clone on layout E2. The figures below come from the commits and runs named with them.
 
 ## Release 1.3
 
@@ -49,8 +52,11 @@ register map with its reset values are release 1.2's.
 The RTL, model and bench changes are patches (`eco/inuse_measure.patch`, `eco/inuse_bench.patch`) applied after
 release 1.1's to a copy in `build/tfe-lp/src`, which is synthesized in `build/tfe-lp` and laid out by release 1.2's
 low-power flow with three routed repair rounds, 62% of Metal2's tracks at global route and congestion reports that
-hold only their own route's markers (run r13, section 4). `make release-defs` holds its final DEF to f2d03c96, and the
-landing check of CI (`make lp-check-route`) times it with its own constraints, the clk_cfg skew terms included.
+hold only their own route's markers (run r13, section 4). A stage after the fill (`flow/lp_bus.tcl`) then moves the
+VSS strap of the supply bus, its 65 TopVia2 arrays and its pin shape 1 um south, to 5 um from the VDD strap (rule
+TM2.bR), and changes nothing else: the fill stage's DEF is D4's f2d03c96 (run r14). `make release-defs` holds the final
+DEF to db98c012, the landing check of CI (`make lp-check-route`) times it with its own constraints, the clk_cfg skew
+terms included, and `make lp-topmetal2` and its fault run the own rule deck on its GDS.
 
 `signoff run signoff/tfe_lp.toml --record`, started by `make signoff-lp` on commit d76eddb, printed
 
@@ -62,19 +68,32 @@ then printed
 
     SIGNOFF PASS tfe-lp: 32 passed; not applicable: rebuilt, levels
 
-with the record holding 18 of 18 figures (`runs/r13/signoff_release.txt`). The fault of the configuration, release 1.0's decision in release 1.3's hop
+with the record holding 18 of 18 figures (`runs/r13/signoff_release.txt`). Layout E2's release run, `signoff run
+signoff/tfe_lp.toml --release` on commit cf0b702 (run r14), printed the same verdict,
+
+    SIGNOFF PASS tfe-lp: 32 passed; not applicable: rebuilt, levels
+
+with the own deck `rules/topmetal2.drc` among its four drc items and the record holding 18 of 18 figures, all of them
+D4's (`runs/r14/signoff_release.txt`). The fault of the configuration, release 1.0's decision in release 1.3's hop
 controller, failed the steady run, and the mutants caught 90% of all and 95% of the control mutants. The bench's
-twelve runs take 81 s, against the command's aim of 40 s, since the runs that wait for full histories now wait for
-the settle time too.
+twelve runs took 81 s alone in run r13 and 200 s in run r14 beside the own checks, against the command's aim of 40 s,
+since the runs that wait for full histories now wait for the settle time too.
+
+![east end of release 1.3's supply bus](runs/r14/bus_east_end.png)
+
+The picture is the east end of release 1.3's supply bus in the final GDS, x = 2640 to 2780 um and y = 1840 to 1905
+um (`scripts/bus_picture.py`, run r14): TopMetal1 straps in blue, TopMetal2 in orange with the VDD strap above and the
+VSS strap below, 5 um apart, and the TopVia2 arrays where each strap meets its own net's TopMetal1 straps.
 
 ![release 1.3 layout by placement region](runs/r13/layout.png)
 
-The picture is release 1.3's layout by placement region (`make lp-images`; `runs/r13/clock_tree.png` and
-`runs/r13/congestion.png` give its clk_core tree and its global-route congestion, `runs/r13/ir_vdd.png` and
-`ir_vss.png` its drop maps). The west spine is 220 um wide, 20 um wider than in the other releases.
+The picture is release 1.3's layout by placement region (`make lp-images`, layout D4, whose cells E2 keeps;
+`runs/r13/clock_tree.png` and `runs/r13/congestion.png` give its clk_core tree and its global-route congestion,
+`runs/r14/ir_vdd.png` and `ir_vss.png` layout E2's drop maps). The west spine is 220 um wide, 20 um wider than in the
+other releases.
 
 Releases 1.2 and 1.3 side by side (sign-off figures unless marked; release 1.2 from run r12, layout C14, release
-1.3 from run r13, layout D4):
+1.3 from run r13, layout D4, and the drop from run r14, layout E2):
 
 | figure | release 1.2 | release 1.3 |
 |---|---|---|
@@ -87,14 +106,15 @@ Releases 1.2 and 1.3 side by side (sign-off figures unless marked; release 1.2 f
 | mean clk_core register insertion, slow and fast (layout clock check) | 2.156, 0.948 ns | 2.118, 0.901 ns |
 | macro clock advance at the slow corner (0.3 to 0.9 ns) | 0.404 to 0.679 ns | 0.336 to 0.665 ns |
 | utilization after tree and repair (bound 68.5%) | 67.75% | 67.87% |
-| static drop at the virus power | | 11.49 mV (0.96%) |
-| drop at 1.25 times the virus, VDD and VSS (limit 24 mV) | 13.67, 14.36 mV | 13.95, 14.36 mV |
+| static drop at the virus power | | 11.47 mV (0.96%) |
+| drop at 1.25 times the virus, VDD and VSS (limit 24 mV) | 13.67, 14.36 mV | 13.95, 14.34 mV |
 | hot squares over 1 mV above their row's median | 12, listed | 15, listed |
 | clk_core tree buffers ahead of and behind the gates | 1,217 and 2,963 | 1,208 and 2,758 |
 | hold buffers | 1,724 | 1,390 |
 | cells after synthesis | 110,683 | 112,604 |
 | placed cells without fill | 138,320 | 138,900 |
 | mutants caught, all and control | | 90%, 95% |
+| space between the supply bus's TopMetal2 straps (rule TM2.bR: 5 um) | 4 um | 5 um |
 | Liberty clk_core to res_data, slow and fast | 2.180, 0.798 ns | 2.155, 0.791 ns |
 
 What is open in release 1.3:
@@ -108,15 +128,22 @@ What is open in release 1.3:
 - The excitation runs stay outside the sign-off command's bench, whose twelve runs are the limit; `make lp-excite`
   runs them in CI and in the own checks, and `make lp-excite-fault` shows each of them failing on the rule of
   releases 1.1 and 1.2. The settle time lengthens the bench's hop, steady and detect runs, and its twelve runs took
-  81 s in the sign-off run against the command's aim of 40 s.
+  81 s in run r13's sign-off run and 200 s in run r14's, against the command's aim of 40 s.
 - smp_valid gaps that differ between the two samples of a pair, or between two in-use windows, still leave part of the
   excitation in an entry; no run covers them.
 - `make lef-footprint` fails: the abstract's VDD pin differs from release 1.0's in 3 of the 5 segments of the
   southernmost TopMetal2 cross strap, each with one end 50 um further east. The floorplan sizes the west spine from
   its planned cells, and the larger hop controller widened it from 200 to 220 um, which moves every macro column 14
-  to 22 um east and the grid's cuts with them. The taps, signal pins, their order and the outline are release
-  1.0's, and the sign-off command's frozen check passes. Holding the spine at 200 um (layout D5) congested it and
-  missed setup by 3.0 ns. The miss stands in `signoff/pending`.
+  to 22 um east and the grid's cuts with them. Holding the spine at 200 um (layout D5) congested it and missed setup
+  by 3.0 ns. The VSS pin differs too: the bus's VSS strap lies 1 um further south, 5 um from the VDD strap, as rule
+  TM2.bR asks (run r14). The taps, signal pins, their order and the outline are release 1.0's, and the sign-off
+  command's frozen check passes. The miss stands in `signoff/pending`.
+- The VSS taps of the sign-off configuration, at y = 1862.68 um, lie on release 1.3's VSS strap 1 um north of its
+  centre line, where they were on its centre line before; the figures of release 1.0's taps are kept for all
+  releases. Building the grid with the bus 5 um apart from the floorplan on (layout E1) gave another placement that
+  overflowed at global route, so the strap is moved after the fill instead.
+- Releases 1.0, 1.1 and 1.2 keep the 4 um gap between the bus straps, which breaks the kit's rule TM2.bR; they were
+  not laid out again, and the own deck was not run on their GDS.
 - Review row L8 is fixed only in part, as in release 1.2: 26 of the 41 cfg outputs are driven by a hold cell (24 in
   release 1.2's C14).
 - The drop's hot-spot rule is met only by listing, as in release 1.2: 15 squares stand 1.02 to 1.56 mV over their
@@ -352,6 +379,7 @@ Known weaknesses of release 1.0:
 | `flow/` | the Tcl layout flow, one file per stage |
 | `scripts/` | checks, pictures, IR maps, the views manifest |
 | `tools/` | everything that names the tools; see `tools/README.rst` |
+| `rules/` | own KLayout rule decks, which the sign-off command runs beside the kit's deck |
 | `signoff/` | sign-off configurations of both releases and the locked limits |
 | `eco/` | the patches of releases 1.1 and 1.3 to the RTL, model and bench, and their faults |
 | `doc/` | interface specification, plan, review table, verification, integration datasheet |
@@ -375,6 +403,7 @@ elsewhere.
     make lp-finish        # release 1.3: its patched sources synthesized and laid out in build/tfe-lp
     make lp-check-route   # release 1.3's landing check with its own settings and constraints
     make lp-excite        # the steady excitation runs at LISTEN_MIXERS 1 and 6 (lp-excite-fault: their faults)
+    make lp-topmetal2     # the own rule deck rules/topmetal2.drc on release 1.3's GDS (lp-topmetal2-fault: its fault)
     make lp-own-checks    # the own checks on release 1.3's layout, after its sign-off run
     make lp-images        # release 1.3's pictures, its congestion map with its own layer adjustments
     make release-defs     # releases 1.0, 1.1 and 1.3 rebuilt to their committed final DEF sums
@@ -396,7 +425,7 @@ four-state reset check, release 1.0's four-state reset check, the model's candid
 the two surviving mutants with their fault run, then the full flow to GDS with its landing check (router violations,
 global-route overflow and slack on extracted wires), the floorplan check and the early sign-off run, then release
 1.1's ECO stage with its frozen-table and route checks and the command's frozen check, then release 1.3's layout with
-its landing check on its own constraints, the sums of the three final DEFs with their fault, the equivalence of
+its landing check on its own constraints, the own TopMetal2 rule deck on its GDS with its fault, the sums of the three final DEFs with their fault, the equivalence of
 release 1.3's final netlist with its RTL and the command's frozen check on it, and then the own checks of
 release 1.0's final layout: equivalence, scan shift with its cut-chain fault, gate-level BIST, layout and clock-tree
 figures, and the hand-off views with their check. `make signoff` builds the three layouts and then runs the full
@@ -405,7 +434,8 @@ signoff-eco`) and release 1.3 (`make signoff-lp`), one after the other, each wit
 SIGNOFF_SIDE=N up to N run at once, each with SIGNOFF_SIDE_JOBS jobs (default 4), and the next starts when one
 ends. The own checks add the virus-to-workload power ratio on the final netlist, the
 IR maps with their fault run, and for release 1.3 the landing check, the excitation runs and their faults, the
-four-state reset check, the LEF comparison with release 1.0's, the clock network figures and the workload saving
+four-state reset check, the LEF comparison with release 1.0's, the own TopMetal2 rule deck with its fault, the clock
+network figures and the workload saving
 against release 1.1. The power ratio's gate-level build and runs take about twenty minutes
 a release, so CI leaves them out, and the full sign-off runs and own checks are left to `make signoff`. On this
 machine (15 cores, 47 GB) release 1.0's `make signoff-tfe` took 104 minutes at 8 threads and release 1.2's record
