@@ -31,10 +31,12 @@ but `make lef-footprint`, which fails on three VDD segments and the VSS bus stra
 their buses keep the 4 um gap, which breaks the kit's rule TM2.bR; they were not laid out again. The final DEFs of
 releases 1.0 and 1.1 rebuild to their committed sums at this commit, and release 1.2's layout C14 (7d5c2e3e) rebuilds
 at commit 86fcb7c, the last commit whose low-power flow lays out release 1.1's netlist. The limits and open items are
-listed under release 1.3 below. `.ci/run` (`make ci`) from a clean clone of commit d76eddb, with an empty build
+listed under release 1.3 below. `.ci/run` (`make ci`) from a clean clone of commit cf0b702, with an empty build
 folder, an empty HOME, an environment cleared to PATH, PDK_ROOT, PYTHON_EXE, FLOW_HOME and CI and 6 threads, passed
-all 33 of its steps in 57 minutes; CI now has 35 steps, with the own deck's check and its fault, and was not run from
-a clean clone on layout E2. The figures below come from the commits and runs named with them.
+all 35 of its steps in 98 minutes, of which the first 25 ran beside release 1.3's own checks, with release 1.3's function checks,
+excitation runs, landing check on its own constraints, own TopMetal2 deck and its fault, final DEF sum db98c012 and
+equivalence among them; later commits add only documents, records, the bus picture's script and the pending row's new wording. The figures below
+come from the commits and runs named with them.
 
 ## Release 1.3
 
